@@ -1,0 +1,447 @@
+Mactan-IIR plan
+===============
+
+Mactan-IIR cancels the long reflection tails of eight PAM4 backplane lanes in
+a 100G receiver. Each lane takes one block of 52 equalized 8-bit samples per
+core cycle, subtracts the sum of ``NUM_SECTIONS`` decaying tails built from its
+own past decisions, slices PAM4 decisions and errors, and passes 52 corrected
+samples to the sequence detector. The kit is ASAP7 and the flow is
+OpenROAD-flow-scripts. The base revision is timed at 978.8 ps (979 ps
+specified) and a later timing ECO takes the routed database to 941 ps.
+
+The design has two levels. The lane ``mactan_lane`` is hardened once and placed
+eight times. The top ``mactan`` holds the AHB-Lite slave and register file, the
+clock-domain bridge, the reflection-search correlator, reset and test control,
+and the wiring between lanes. Ports and registers are specified in the
+interface note.
+
+Clocks and block time
+---------------------
+
+``clk`` is the lane's recovered clock divided by 52 and locked to the line, so
+blocks arrive at one per cycle on average and ``in_valid`` marks only the gaps
+that the equalizer inserts. At 53.125 GBd the period is 978.8 ps, which the
+constraints use. ``hclk`` (4.0 ns) and ``scan_clk`` (10 ns) are asynchronous to
+``clk`` and to each other.
+
+Blocks of a lane are numbered 0, 1, 2 and so on in the order in which they are
+sliced after the core reset. An *advance* is a clk edge at which a lane slices
+a valid block. The sample path runs in clk cycles. The correction path runs in
+block time: its registers change only at advances (and during reset), so an
+idle cycle on ``in_valid`` only adds time and never changes a result. All
+results below are therefore stated per block, and the reference model steps
+once per block.
+
+Number formats
+--------------
+
+The sample unit is one LSB of the 8-bit input. The four nominal PAM4 levels of
+an equalized sample are -96, -32, 32 and 96 (a unit decision is 32 LSB).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Format
+     - Range
+   * - Sample x, corrected sample y
+     - signed 8 bits, LSB
+     - -128 to 127
+   * - Decision code
+     - 2 bits: 00, 01, 10, 11 for -3, -1, +1, +3
+     - 
+   * - Gain g
+     - signed 10 bits, 1/64 LSB per unit decision
+     - odd, -511 to 511 (about +-8 LSB)
+   * - Decay a
+     - unsigned 12 bits, a / 4096 per symbol
+     - 0 to 4,064
+   * - Group decay and powers P_k = A^k
+     - unsigned 12 bits, P / 4096
+     - 
+   * - Table entry T_p
+     - signed 14 bits, 1/64 LSB
+     - 
+   * - Group sums w, state s
+     - signed 18 and 16 bits, 1/64 LSB
+     - s saturates at -32,768 and 32,767 (+-512 LSB)
+   * - Section value t
+     - signed 19 bits, 1/64 LSB
+     - 
+   * - Correction c
+     - signed 10 bits, LSB
+     - -512 to 511
+
+Shifts written ``>>>`` are arithmetic, so they round towards minus infinity.
+
+Error budget
+~~~~~~~~~~~~
+
+We size the widths so that arithmetic error in the correction stays below a
+quarter of an LSB while a tail of the largest gain decays over hundreds of
+symbols.
+
+- The gain LSB of 1/64 LSB gives an adaptation dither of 2/64 LSB per unit
+  decision, 0.1 LSB on a +-3 decision.
+- Each group value is a state product plus up to 13 table terms. Each is
+  truncated once at 1/64 LSB, so the sum is at most 14/64 = 0.22 LSB low before
+  the final rounding.
+- The powers are truncated to 12 bits at every multiply. After 26 chained
+  multiplies the relative error of A^26 is below 26/4096 = 0.6%, which on the
+  largest state that the loop carries near its bound is below the state's own
+  truncation once it has decayed.
+- The state saturates at +-512 LSB, four times the sample range, so a
+  saturated state only arises from a gain that no channel needs.
+- a_max = 4,064/4,096 = 0.992 per symbol bounds the group decay at
+  A = 0.969, which keeps the loop stable with truncation and bounds the tail's
+  time constant at 128 symbols.
+
+Lane pipeline
+-------------
+
+The sample path has a fixed latency of 4 cycles and ``out_valid`` is
+``in_valid`` delayed by 4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+     - Place
+   * - 1
+     - input register of ``in_data``, ``in_valid``
+     - south edge
+   * - 2
+     - raw samples re-registered after crossing the lane
+     - middle
+   * - 3
+     - corrected sample, decision and error sign registered (the slice)
+     - north band
+   * - 4
+     - ``out_data``, ``out_valid``
+     - north edge
+
+The slicer takes v = x - c, where c is the correction of the sample's group,
+and decides +3 for v >= 64, +1 for 0 <= v < 64, -1 for -64 <= v < 0 and -3 for
+v < -64. The error is e = v - 32 d and its sign bit is one when e < 0. The
+corrected sample y is v saturated to 8 bits. Comparing x with c plus each
+threshold lets subtraction and slicing share one cycle.
+
+The correction path is counted in advances from the slice of block B:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Advance
+     - Step
+   * - 0
+     - block B sliced, its 104 decision bits registered
+   * - 1
+     - written to all five SRAM pairs at address B mod 64
+   * - 2
+     - every stream issues the SRAM read for block B + 9 (the word of block
+       B + 9 - Q, below)
+   * - 3
+     - SRAM output captured through the realignment shifter
+   * - 4 to 7
+     - section arithmetic, four stages
+   * - 8
+     - sections summed into the correction register, which then holds c of
+       block B + 9
+   * - 9
+     - block B + 9 sliced
+
+The shortest tail starts 468 UI, exactly 9 blocks, after its decision, so the
+newest decision that a tail needs has exactly this budget. The SRAM output is
+captured at the advance after each read, so nothing relies on the macro
+holding its output. Every clock gate enable in the correction path is the
+advance OR the reset, so a core reset in mid-traffic reaches all of it.
+
+History memory
+--------------
+
+Each block's 104 decision bits go to the same address of NUM_SECTIONS + 1
+SRAM pairs (five at four sections). A pair is two ``fakeregfile_64x64`` behind
+the wrapper ``history_ram``: the west macro holds symbols 0 to 31 and the east
+one symbols 32 to 51 in its low 40 bits, with the write mask covering only
+those. Each pair keeps the last 64 blocks and serves one read stream. Streams 0
+to NUM_SECTIONS - 1 feed the sections, and the last stream, which the
+documents call stream 4 as at the planned four sections, feeds the correlator.
+Each section is thus worth two SRAMs.
+
+A stream reads one word per advance and keeps the two previous ones, which
+gives a window of 156 symbols. A section needs 54 of them for block B: the
+symbols 52 B + i - D for i = -1 to 52, that is the 52 it uses and one either
+side for the early/late detector. A seven-level shifter selects them.
+
+Anchoring. A write of the delay anchors the stream at
+
+    Q = max(9, floor((D_w - 26) / 52))
+
+so the read issued for block B is the word of block B - Q, and the window holds
+blocks B - Q - 2 to B - Q. The window then covers every delay D from
+52 Q + 1 to 52 Q + 103 completely, and D_w lies at least 25 UI from either end.
+Delay tracking is therefore held to 25 UI either side of D_w. At D = 468 the
+anchor is 9 and the early symbol of symbol 51 would be block B - 8, which is
+not yet written, so that one early/late product is left out. For the correlator
+stream, Q follows ``feed_delay`` in the same way.
+
+Unwritten history. SRAM contents are unknown after reset, so every window word
+carries a written flag. A word is written if its block was sliced since the
+core reset. A fill counter gives this at the read. An anchor change also clears
+the flags of the two previous words, which still hold words of the old anchor.
+A decision symbol is written if its word is. Decisions are never replaced by a
+code, since every 2-bit code is a real level. Instead:
+
+- a group with any unwritten symbol contributes a group sum of zero;
+- an early/late product with an unwritten decision is left out;
+- the correlator feed of a block is marked invalid if any of its 52 decision
+  symbols is unwritten.
+
+The ring depth covers the longest delay. At D = 3,200 + 25 the anchor is at
+most 61 and the oldest word held is block B - 63, still in the ring.
+
+Sections
+--------
+
+A section models one tail with delay D, per-symbol decay a and gain g. At
+four-symbol resolution the 13 groups of a block each get one value. The group
+input of group j of block B is the group sum
+
+    n_B[j] = (d(52 B + 4 j - D) + ... + d(52 B + 4 j + 3 - D)) / 2
+
+from -6 to 6, or zero if any of the four symbols is unwritten. The tail
+recursion from group to group would need 13 chained multiply-adds per cycle.
+We use the block look-ahead form instead.
+
+Table. The powers unit holds, for the active parameters (g, a),
+
+- a2 = (a * a) >> 12, P_1 = (a2 * a2) >> 12, P_k = (P_(k-1) * P_1) >> 12 for
+  k = 2 to 26, with P_0 taken as 4096;
+- T_p = (P_p * 2 g) >>> 12 for p = 0 to 12, so T_0 = 2 g exactly.
+
+A table term is term(p, n) = n T_p, formed by selecting among T_p, 3 T_p and
+5 T_p and their doubles and negatives.
+
+Feed-forward sums. For j = 0 to 12,
+
+    w_B[j] = sum over k = 0 to j of term(j - k, n_B[k]),   v(B) = w_B[12]
+
+State. The state s(B) is the tail entering block B. The loop moves two blocks
+per step:
+
+    s(B) = sat16( ((P_26 * s(B-2)) >>> 12) + ((P_13 * v(B-2)) >>> 12) + v(B-1) )
+
+with s and v of negative blocks taken as zero. The loop holds one multiply-add
+over two register stages, and v(B-1) enters in the second.
+
+Group values.
+
+    t_B[j] = ((P_(j+1) * s(B)) >>> 12) + w_B[j]
+
+Correction. For each group j the correction is
+
+    c_B[j] = sat10( (sum over enabled sections of t_B[j] + 32) >>> 6 )
+
+and it applies to the four symbols of group j.
+
+Stage timing. The arithmetic of block B happens at fixed advances, and each
+step reads the table that is active at that advance:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registered at the slice of
+     - Step
+   * - B - 5
+     - group sums n_B and the first half of w_B (terms from the table); the
+       loop's product part of s(B), using P_26 and P_13 on s(B - 2) and
+       v(B - 2)
+   * - B - 4
+     - w_B and v(B) complete; s(B) = sat16(product part + v(B - 1))
+   * - B - 3
+     - products (P_(j+1) * s(B)) >>> 12
+   * - B - 2
+     - t_B[j]
+   * - B - 1
+     - correction register c_B
+
+Powers unit. A sequential unit recomputes the table after each change of the
+section's gain or decay, one multiply per advance: a2, P_1, P_2 to P_26 and
+T_1 to T_12 (39 steps). At every advance the unit compares the programmed gain
+and decay, as they stand before that edge, with the values its table (or its
+running computation) was started from. If they differ, that advance is step 1
+of a new computation from the programmed values, abandoning any running one.
+If the computation starts at the advance of block B, its 39th step is at the
+advance of block B + 38, and every step registered at the advance of block
+B + 39 or later uses the new table. A parameter changed at the advance of block
+B (an adaptation step) is therefore first compared at the advance of B + 1. The
+gain that the adaptation reads (for sign(g)) is the active one.
+
+A disabled section has all its pipeline and state registers cleared at every
+advance and adds nothing to the correction. Its table keeps following its
+parameters.
+
+Adaptation
+----------
+
+Adaptation is sign-sign output-error LMS, decimated. While ``LANE_CTRL[8]`` is
+set, every enabled section counts, for each sliced block B, with e the error
+sign of each of the 52 symbols:
+
+- gain: the sum over the symbols of sign(e) sign(t_B[j]) sign(g), where j is
+  the symbol's group. This is the sign of the tail without the gain, so a gain
+  that must change sign is driven through zero, and bit 0 of g is held at one
+  so it never rests there.
+- decay: the sum of sign(e) sign(s(B)).
+- delay: the sum over the symbols k of sign(e) sign(g) (sign(d_late) -
+  sign(d_early)), with d_late = d(52 B + k - D - 1) and d_early =
+  d(52 B + k - D + 1), each product left out if its decision is unwritten.
+
+Here sign(x) is -1 if x < 0 and +1 otherwise, and the sign of a decision is
+that of its level. Each count is 16 bits and saturates. The error signs of
+block B are registered at its slice, so block B is counted at the next advance,
+the slice of block B + 1, with the regressors of block B carried along. The
+period is 2^N valid blocks (N from ``LANE_CTRL``). When B is the last block of
+a period (B + 1 a multiple of 2^N), then at the slice of block B + 1 every
+unfrozen parameter of an enabled section steps by the sign of its count
+including block B, the counts clear, and the limiter of the interface note
+applies:
+
+- g becomes g + 2^gain_step for a positive count and g - 2^gain_step for a
+  negative one;
+- a becomes a + 2^decay_step or a - 2^decay_step;
+- D becomes D + 1 for a positive count and D - 1 for a negative one.
+
+A zero count leaves the parameter alone. A delay step taken at the slice of
+block B + 1 is first used by the read of block B + 9, which is issued at the
+next advance.
+
+Top
+---
+
+AHB-Lite slave. The slave decodes every transfer in its address phase. Top
+registers answer in the data phase with no wait state. A core-side access
+holds ``hreadyout`` low from its data phase until the bridge returns.
+
+Bridge. A four-phase request and acknowledge handshake crosses between
+``hclk`` and ``clk``, each level through a two-flop synchronizer. The AHB half
+holds address, write flag and write data stable while the request is high.
+The core half holds the read data and the error flag stable while the
+acknowledge is high. Each half is held in reset by its own reset and by a
+synchronized copy of the other, so either reset returns the handshake to idle.
+The response data registers of the core half have no reset and are loaded only
+with a new response, so an access whose acknowledge has crossed completes with
+its true data even if the core reset asserts meanwhile. An access waiting in
+the AHB half when the synchronized core reset asserts ends with ERROR.
+
+Stale responses. ``hresetn`` does not reach the chains, and responses carry no
+tag. After the synchronized ``hresetn`` copy releases, the core half therefore
+ignores the response chain and issues no request for 32 clk cycles, longer than
+the 18-cycle round trip to lane 7. The AHB half can accept a transfer in this
+time and holds it with wait states.
+
+Chains. Lanes are reached by the registered request chain (west to east) and
+response chain (east to west) through the partitions. Every hop is one cycle,
+so no top net runs the length of the die except the clock, the reset, scan
+enable and the scan returns.
+
+Correlator. For the selected lane the correlator accumulates, over 2^N blocks,
+sign(error) x sign(decision) for 64 candidate delays from Dc to Dc + 63 UI on
+one symbol in each group, in 64 saturating counters (interface note). Stream 4
+runs at Dc, so the products reach back 63 symbols before the feed word, and the
+correlator keeps the two previous feed words. A write of the lane, phase,
+window or Dc clears the counters and restarts the window once the new setting
+has crossed the chain.
+
+Resets. ``hresetn`` is deasserted synchronously to ``hclk``, so the ``hclk``
+domain uses it directly as a synchronous reset and accepts a transfer in the
+first cycle after it. ``rst_n`` is asynchronous. It passes a two-stage
+synchronizer of ``DFFASRHQNx1`` cells (bypassed in test mode) and a balanced
+two-stage register tree at the top, and each lane registers its ``rst_n`` pin
+and distributes it through one more stage, so every clk register enters reset
+4 cycles after ``rst_n`` falls and leaves it on one edge, 6 cycles after
+``rst_n`` rises. A copy of each reset is synchronized into the other domain for
+the bridge and for ``STATUS[0]``. The minimum ``rst_n`` of 20 ns is three hclk
+periods (so the AHB side always sees it) plus the 6-cycle tree. The minimum
+``hresetn`` of 2 hclk cycles is 8 clk cycles, which the two-flop copy always
+captures.
+
+Clocks, test and scan
+---------------------
+
+In shift mode (``test_mode`` 1, ``scan_en`` 1) two clock muxes at the top put
+``scan_clk`` on both the core and the AHB tree, so the whole block shifts as one
+domain. The lanes see only their ``clk`` port. Logic uses synchronous resets,
+because no ASAP7 scan flop has an asynchronous reset, and only the reset
+synchronizer uses ``DFFASRHQNx1``, off the chains. Clock gates are
+``ICGx1_ASAP7_75t_R`` cells behind the wrapper ``clock_gate``, with SE on
+``scan_en``. Synchronizers are behind the wrapper ``synchronizer`` and clock
+muxes behind ``clock_mux``.
+
+Scan is full scan with ``SDFHx1`` flops, which have QN only, so chains invert.
+The flow swaps and stitches them with our own odb script. Each lane has 8
+chains entering on its west edge and leaving on its east edge. The top strings
+chain k through lanes 0 to 7 and returns it along the south strip to
+``scan_out[k]``. Chain 8 holds the top's own flops. ``DLLx1`` lockup latches go
+where a chain changes clock tree, and no chain ends on a synchronizer's first
+stage.
+
+Floorplan
+---------
+
+Lane. The pairs stand at NUM_SECTIONS + 1 heights, one SRAM of each pair on the west edge
+(mirrored, pins east) and one on the east edge (pins west), with that stream's
+realignment and section between them. The north band holds the correction,
+slicer and output registers, and the south band the input registers. Sample
+pins are on the south edge and corrected samples on the north, in bit order.
+``clk``, ``rst_n`` and ``scan_en`` sit at the centre of the south edge. Chain
+pins (``req_in_*``, ``rsp_out_*``, ``scan_in``) are on the west edge and their
+partners (``req_out_*``, ``rsp_in_*``, ``scan_out``) on the east edge at the
+same heights on M6, so neighbours connect straight across the channel. The lane
+routes on M1 to M6 with supply straps on M5 and M6 and supply pins on M6. The
+outline is set from the scan netlist's area for 52% utilization on the routed
+lane, about twice as tall as wide (see the sizing note in runs/).
+
+Top. The eight lanes stand in one row, lane 0 at the west, with 12 um channels.
+A west end of about 30 um holds the AHB slave, bridge, correlator and reset
+and clock control, behind the west-edge pins. A south strip holds the input
+port buffers under each lane, the clock trunk, reset and scan-enable
+distribution and the scan returns, and a north strip the output port buffers.
+The clock enters on the west edge, passes the mux, runs on a trunk to the
+middle of the row and splits in a balanced binary tree to the eight lane
+``clk`` pins. The top routes M1 to M7 and its grid ends on M7 straps, which
+also feed the lanes' M6 pins.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - Core clock
+     - 978.8 ps base, 941 ps after ECO, SS 0.63 V 100 C, 5% OCV, hold also at
+       FF
+   * - Uncertainty
+     - setup 30 ps, hold 8 ps, every clock
+   * - Sample ports at the top
+     - input and output 380 ps from the mean clock arrival
+   * - Sample ports at the lane
+     - 430 ps (380 ps plus 50 ps for the top's port buffer and margin)
+   * - Chain ports at the lane
+     - registered at the pin on both sides, half the period each way
+   * - AHB-Lite ports
+     - 2.0 ns in and out against ``hclk``
+   * - Port driver and load
+     - ``BUFx4_ASAP7_75t_R``, 5 fF
+   * - IR drop
+     - 1.5% in the lane plus 1.5% at the top, 2.0 mW for each SRAM
+   * - SLVT
+     - at most 25% of cells at every level, base revision at most 15%
+
+For the ECO the RTL must already allow 941 ps. At SS an LVT flop costs about
+59 ps clock to output and 13 ps setup, scan 18 ps and the derate 5%, so a path
+at 941 ps leaves about 750 ps of logic after placement. The RTL is pipelined to
+that depth and the placed lane is also timed at a 941 ps trial clock.
