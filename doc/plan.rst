@@ -294,9 +294,17 @@ sign of each of the 52 symbols:
   that must change sign is driven through zero, and bit 0 of g is held at one
   so it never rests there.
 - decay: the sum of sign(e) sign(s(B)).
-- delay: the sum over the symbols k of sign(e) sign(g) (sign(d_late) -
-  sign(d_early)), with d_late = d(52 B + k - D - 1) and d_early =
-  d(52 B + k - D + 1), each product left out if its decision is unwritten.
+- delay: for the last symbol k = 4 j + 3 of each group, whose correction sees
+  the tail at exactly the delay D, minus the sum of sign(e) sign(g) (sign(d_late)
+  + sign(d_centre) + 8 sign(d_early)), with d_late = d(52 B + k - D - 1),
+  d_centre = d(52 B + k - D) and d_early = d(52 B + k - D + 1), each product
+  left out if its decision is unwritten or outside the window. A tail that
+  starts later than D leaves an over-correction at d_centre and d_late, and one
+  that starts earlier leaves residue at d_early that decays as a^(n-1) with the
+  offset n. The weight of 8 keeps the early evidence ahead of the centre's
+  over-correction for offsets up to the 25 UI tracking range at a = 0.95.
+  Symbols 0 to 2 of a group are not used, since their correction already holds
+  decisions up to 3 UI newer than D.
 
 Here sign(x) is -1 if x < 0 and +1 otherwise, and the sign of a decision is
 that of its level. Each count is 16 bits and saturates. The error signs of
