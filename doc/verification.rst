@@ -1,0 +1,335 @@
+Mactan-IIR verification plan
+============================
+
+We verify the top level ``mactan`` with one self-checking SystemVerilog bench,
+``mactan_tb``, written from the plan and the interface note alone. It drives
+the block only through its ports, uses no DPI, writes no files and overrides
+no parameter. Verilator builds it with ``--binary --timing``, and every run
+starts from the project root with a ``+test=NAME`` plusarg.
+
+Bench
+-----
+
+The bench instantiates the design once, as ``dut``, with every port of the
+interface note.
+
+- ``clk`` takes its period from ``+period_ns`` (978.8 ps when absent). Edges
+  are placed on absolute times, so the mean period stays exact at 1 ps
+  resolution.
+- ``hclk`` runs at 4.0 ns from a first edge at 1.37 ns. The ratio to ``clk``
+  is not an integer, so the phase between the two clocks drifts through all
+  values within a few hclk cycles.
+- ``scan_clk`` is not toggled. ``test_mode``, ``scan_en`` and ``scan_in`` are
+  held at zero.
+
+An AHB-Lite master issues queued transfers back to back: single transfers,
+pipelined sequences, INCR and INCR4 bursts with SEQ and BUSY beats, and IDLE
+transfers with ``hsel`` set. It honours wait states, keeps the address and
+write data stable while ``hready`` is low, and checks every response. A second
+slave inside the bench answers transfers with ``hsel`` low after a set number
+of wait states, so the design also sees its next address phase while
+``hready`` is low. ``hready`` is the ``hreadyout`` of the slave in the data
+phase. ``hburst``, ``hprot`` and ``hmastlock`` carry random values, which the
+slave must ignore.
+
+A driver per lane sends the blocks of a case, read with ``$readmemh`` from
+``tests/cases/<case>/`` (the case comes from ``+case`` or from the test name).
+It can insert random gaps in ``in_valid`` per lane from ``+seed``, and idle
+cycles carry random samples. A checker per lane holds the last four sampled
+``in_valid`` values and the expected block of each, so it checks that
+``out_valid`` follows ``in_valid`` by exactly 4 cycles and compares
+``out_data`` with the case file, bit for bit, whenever ``out_valid`` is set.
+Where a run sends blocks of its own (``registers``), every section is disabled
+and the expected output equals the input.
+
+Case files are checked before use. A missing file, a wrong number of words or
+a block line that is not 104 hex digits stops the run with ``BENCH FAIL``.
+
+Checks in every run
+~~~~~~~~~~~~~~~~~~~
+
+- ``out_valid`` timing and ``out_data`` of every block of every lane.
+- The AHB response protocol. ERROR takes two cycles, with ``hreadyout`` low
+  in the first and high in the second. IDLE and BUSY get a zero-wait OKAY, top
+  registers answer without wait states, and a core-side access has at least
+  one wait state. ``hreadyout`` is never low without a transfer in its data
+  phase, and a transfer that waits 1,000 hclk cycles fails the run.
+- After the last block and 40 idle clk cycles, every read of ``final.hex``,
+  the 64 counters of ``corr.hex`` once ``CORR_STATUS.done`` is set, and
+  ``LANE_STATUS`` of every lane against the number of blocks sent since the
+  last core reset.
+- A watchdog ends a run that has not finished after 400 us of simulated time.
+
+A run passes when its last line is ``BENCH PASS``. Every failed check prints a
+line beginning with ``BENCH FAIL``, and the run stops after 20 of them.
+
+Core reset window
+~~~~~~~~~~~~~~~~~
+
+The interface note gives the entry into reset as 4 clk cycles after ``rst_n``
+falls, which an asynchronous fall can place on either of two edges. Let e be
+the first clk edge after the fall. The checker judges the outputs sampled up
+to e + 2 strictly. From e + 3 to e + 5 a lane may show its block or drop it,
+but a block shown after a dropped one fails. From e + 6 until 10 edges after
+``rst_n`` rises, ``out_valid`` must stay low. The bench sends no block in that
+last stretch.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Run
+     - Plusargs
+     - What it covers
+   * - workload
+     - ``+test=workload``
+     - All eight lanes with adaptation, 1,200 blocks without gaps, bit-exact.
+       Prints ``FIGURE symbols_per_cycle``, the corrected symbols of all lanes
+       per clk cycle from the first output block to the last (goal 416).
+   * - gaps
+     - ``+test=gaps +seed=2``
+     - The workload files with 30% random gaps per lane, occasional idle runs
+       of up to 40 cycles, and random samples in idle cycles, bit-exact.
+   * - registers
+     - ``+test=registers +seed=3``
+     - Reset values of the top, correlator and lane registers. Pipelined
+       transfers mixing top and core-side targets, bursts with BUSY, IDLE with
+       any address and size, a waited transfer of the other slave before a
+       write and a read of the design. ERROR for unmapped top and lane
+       offsets, unaligned addresses and sizes other than a word, with no
+       effect on the target. Read-only registers, reserved bits and field
+       clipping. Distinct values written and read back on all eight lanes over
+       the chains. Limiter results: delay clipped to 468 to 3,200 in both
+       ``SEC_DELAY`` and ``SEC_DELAY_WRITTEN``, gain saturated to +-511 with
+       bit 0 set, decay projected to [a_lo, a_hi], ``DECAY_MAX`` clipped to
+       4,064. Decay projection at the next valid block for frozen and unfrozen
+       sections after a bound is lowered. A 200 ns core reset: ``STATUS[0]``
+       falls, lane and correlator accesses end with ERROR and no effect, top
+       registers keep working, and the first core-side access after
+       ``STATUS[0]`` rises returns the reset value. Then the case's setup,
+       blocks and final reads.
+   * - reset_core
+     - ``+test=reset_core +seed=4``
+     - A lane 7 read is waiting in the bridge when ``rst_n`` falls for its
+       minimum 20 ns in mid-traffic: it ends with ERROR or its true data.
+       ``STATUS[0]`` reads 0 from 4 hclk edges after the fall, top registers
+       keep working, blocks sent during the reset are dropped. The first
+       core-side access after ``STATUS[0]`` rises, fill counters and parameters
+       at their reset values, then setup again and the 64 blocks from the
+       resume block bit-exact against the model started fresh.
+   * - reset_ahb
+     - ``+test=reset_ahb +seed=5``
+     - ``hresetn`` alone for its minimum 2 cycles, started in every hclk cycle
+       of a lane 7 read and of a lane 7 write, while sparse traffic runs. In
+       some pulses the master drives a ``SCRATCH`` write during the reset. The
+       transfer in the first hclk cycle after each release is a ``SCRATCH``
+       write, a ``SCRATCH`` read of its reset value, or a lane 0 read. The lane
+       0 read must return its own register, never the lane 7 value or the zero
+       of a write response, and must wait at least 7 hclk cycles while the
+       core half discards responses. All outputs, counters and final reads
+       match the model unchanged.
+   * - reset_both
+     - ``+test=reset_both +seed=6``
+     - Both resets together for 20 ns from a random point of a lane 7 read in
+       mid-traffic, with a ``SCRATCH`` write and read in the first hclk cycle
+       after ``hresetn`` rises. Then ``rst_n`` alone for 20 ns started in every
+       clk cycle of a lane 0 read and of a lane 0 write. A read ends with ERROR
+       or its true value, and the register reads its reset value after each
+       release, so a held write is never replayed. Then setup again and the
+       resumed blocks bit-exact.
+   * - adapt
+     - ``+test=adapt``
+     - The adaptation vectors, bit-exact: a negative reflection from the reset
+       gain, delays at 468 and 3,200, a reflection at 505 UI with 520 written,
+       tracking to both ends of the +-25 UI range, decay against
+       ``DECAY_MAX``. During the traffic the bench reads every section in turn
+       and checks the tracked delay within max(468, D_w - 25) to
+       min(3,200, D_w + 25), the gain odd and within +-511, and the decay
+       within [a_lo, a_hi].
+   * - correlator
+     - ``+test=correlator``
+     - Reflections at Dc and Dc + 63 on the selected lane, all 64 counters
+       against the model.
+   * - correlator_change
+     - ``+test=correlator_change``
+     - Traffic paused, the lane and phase changed mid-window by one write,
+       traffic resumed 40 cycles after its response, counters of the new
+       window against the model.
+   * - history
+     - ``+test=history``
+     - Unwritten history right after reset with D = 469 and delays whose groups
+       straddle the first written block, bit-exact. Traffic pauses after 10
+       blocks to check the fill counter, a clean core reset clears it, and
+       the second segment pauses after 20 blocks to check it again.
+
+Design review findings
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 60
+
+   * - Finding
+     - Runs
+     - How
+   * - O1
+     - gaps
+     - Random gaps per lane, outputs bit-exact against the gap-free model.
+   * - O2
+     - adapt
+     - Reflection at 505 UI with 520 written, bit-exact.
+   * - O3
+     - correlator
+     - Reflections at Dc and Dc + 63, counters 0 to 63 against the model.
+   * - O4
+     - adapt
+     - Negative reflection from the reset gain, bit-exact.
+   * - O5
+     - workload
+     - ``FIGURE symbols_per_cycle`` at 416 without gaps.
+   * - L1
+     - reset_core, reset_ahb, reset_both
+     - Each reset alone and both together in mid-traffic and in every cycle of
+       a bridge transfer, the first access after each, no replayed write.
+   * - L2
+     - reset_ahb, reset_both
+     - A write in the first hclk cycle after ``hresetn`` rises, read back.
+   * - L3
+     - registers, adapt
+     - Out-of-range writes read back limited, decay projection at the next
+       block, and the model's limiter results of ``final.hex``.
+   * - L4
+     - correlator_change
+     - Lane change mid-window, counters of the new window.
+   * - L5
+     - reset_core, history
+     - 64 blocks after a mid-traffic core reset bit-exact, fill counter zero
+       after the reset.
+   * - B1, B2, B3
+     - none
+     - Budget findings. The synthesis, timing and utilization records cover
+       them.
+
+Second review cases
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 20 35
+
+   * - Case
+     - Runs
+     - How
+   * - S1, delay tracking held to +-25 UI so every anchor covers it
+     - adapt
+     - Tracking to both ends bit-exact, tracked delay polled against D_w.
+   * - S2, a stale lane response after ``hresetn`` alone is never the next
+       read's data
+     - reset_ahb
+     - ``hresetn`` in every cycle of a lane 7 read and write, the next read
+       returns its own value.
+   * - S3, a core reset while the acknowledge crosses gives the true data or
+       ERROR
+     - reset_both
+     - ``rst_n`` in every clk cycle of a lane 0 read, OKAY only with the
+       written value.
+   * - S4, unwritten history contributes zero
+     - history, adapt
+     - Delays of 468 and 469 and groups that straddle the first written
+       block, bit-exact.
+
+Not covered
+-----------
+
+- Shift mode. The bench never toggles ``scan_clk`` and keeps ``test_mode`` and
+  ``scan_en`` low, so the clock muxes, the reset synchronizer bypass and the
+  chains are left to the scan insertion checks.
+- ``STATUS[1]`` set. One master cannot read ``STATUS`` while its own core-side
+  access holds the bus, so we only check that the bit is clear with the
+  bridge idle.
+- The first block in the cycle after the core reset releases. Runs send no
+  block until 10 cycles after ``rst_n`` rises.
+- Requests that meet on a given clk cycle: a write and an adaptation step of
+  the same parameter, a read in the cycle of a step, a ``SEC_DELAY`` write
+  between the read and the slice of a block, a counter read in the cycle of a
+  correlator restart. The bench cannot see the internal cycle, and the vectors
+  write only with the traffic paused.
+- ``SEC_STATUS[0]`` while the powers unit works. We only check that it is
+  clear 70 blocks after the last change of the table's parameters.
+- Arithmetic corners beyond the vectors, such as a saturated section state.
+  These rest on the model's self-test and its agreement with the RTL on the
+  vectors.
+
+Simulation time
+---------------
+
+Measured on this machine with Verilator 5.046 and the RTL at four sections.
+The model runs on one thread, and the time is the CPU time of each run, since
+the wall time varies with the other load of the machine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - clk cycles
+     - Simulated
+     - CPU time
+   * - workload
+     - 15,070
+     - 14.8 us
+     - 20.3 s
+   * - gaps
+     - 15,777
+     - 15.4 us
+     - 21.2 s
+   * - registers
+     - 24,404
+     - 23.9 us
+     - 31.2 s
+   * - reset_core
+     - 20,660
+     - 20.2 us
+     - 27.1 s
+   * - reset_ahb
+     - 18,645
+     - 18.3 us
+     - 24.6 s
+   * - reset_both
+     - 29,099
+     - 28.5 us
+     - 37.1 s
+   * - adapt
+     - 19,606
+     - 19.2 us
+     - 26.1 s
+   * - correlator
+     - 15,384
+     - 15.1 us
+     - 20.0 s
+   * - correlator_change
+     - 14,910
+     - 14.6 us
+     - 18.8 s
+   * - history
+     - 20,170
+     - 19.7 us
+     - 26.2 s
+   * - total
+     - 193,725
+     - 189.7 us
+     - 252.6 s
+
+All runs together take about six times the specification's 40 s, so this is
+an open item. Two causes dominate.
+
+- The model runs at about 750 clk cycles per second. A profile puts 86% of
+  the time in one combinational process of ``history_stream`` (wide bit-select
+  assignments), and under 2% in the bench. Holding the idle samples constant
+  changes nothing.
+- A core-side access costs about 36 clk cycles through the four-phase bridge.
+  The 233 reads of each case's ``final.hex`` take about 8,400 cycles per run,
+  and the setup writes most of the rest, so bus traffic is about three
+  quarters of all simulated cycles.
