@@ -2,7 +2,7 @@
 package mactan_pkg;
 
   // SIZING
-  localparam int NUM_SECTIONS = 4;
+  localparam int NUM_SECTIONS = 3;
   localparam int NUM_LANES = 8;
   localparam int NUM_STREAMS = NUM_SECTIONS + 1;
   localparam int FEED_STREAM = NUM_SECTIONS;
