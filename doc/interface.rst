@@ -176,7 +176,9 @@ lane selected by ``feed_lane``, which replaces them with its own feed. Only one
 request is in flight at any time, so a lane never has to merge two responses.
 
 The round trip to lane l, from the request leaving the top to the response
-reaching it, is about 2 l + 4 cycles (18 cycles for lane 7).
+reaching it, is about 2 l + 4 cycles (18 cycles for lane 7). A core-side access
+that sees no response within 127 clk cycles ends with ERROR, followed by the
+32-cycle discard of the next section. Working lanes never reach this limit.
 
 Correlator feed
 ~~~~~~~~~~~~~~~
@@ -222,7 +224,11 @@ ERROR uses the two-cycle response of AHB-Lite: ``hresp`` high with
      - ERROR
 
 A write to a read-only register is ignored and answered OKAY. Reserved bits
-read as zero and ignore writes.
+read as zero and ignore writes. ``hrdata`` is zero for writes, ERROR responses
+and idle cycles. A register field narrower than 32 bits takes the low bits of
+the written word and then passes its limiter, so 0x8000_03E8 written to
+``SEC_DELAY`` gives 1,000. Only ``SEC_GAIN`` takes the whole word as a signed
+value.
 
 Top registers
 ~~~~~~~~~~~~~
@@ -421,8 +427,10 @@ Requests that meet
        anchored again, and its two previous window words count as unwritten
        until they are read afresh.
    * - Bus write of ``SEC_DELAY`` between the read of a block and its slicing
-     - Blocks already read keep the old delay. The first block whose read is
-       issued after the write uses the new one.
+     - Blocks already read keep the old delay. Reads issued in the three clk
+       cycles after the register changes still use the previous delay and
+       anchor as a pair, and every later read uses the new ones, so a window
+       never mixes the two. Every write re-anchors, even of the same value.
    * - Bus read of a parameter in the cycle of a step
      - Returns the value before the step.
    * - ``CORR_CTRL`` or ``CORR_DELAY`` written during accumulation
@@ -452,9 +460,12 @@ Resets
      - First accepted transfer
    * - ``rst_n`` alone
      - 20 ns, with ``clk`` and ``hclk`` running
-     - Every clk register except the bridge's response data: sample pipeline,
-       history fill, streams, sections, parameters to their reset values,
-       adaptation, correlator, core half of the bridge
+     - Every clk control and state register: valid bits of the sample
+       pipeline, history fill, stream anchors and written flags, section
+       state, tables and parameters to their reset values, adaptation,
+       correlator, core half of the bridge. Pure data registers (samples,
+       chain payloads, window words) and the bridge's response data have no
+       reset and are never used while their valid bit is clear.
      - ``STATUS[0]`` falls within 3 hclk cycles. Core-side accesses get ERROR,
        a waiting one ends with ERROR. Top registers keep working.
      - Samples: the first block with ``in_valid`` in the cycle after the

@@ -153,9 +153,11 @@ The correction path is counted in advances from the slice of block B:
 
 The shortest tail starts 468 UI, exactly 9 blocks, after its decision, so the
 newest decision that a tail needs has exactly this budget. The SRAM output is
-captured at the advance after each read, so nothing relies on the macro
-holding its output. Every clock gate enable in the correction path is the
-advance OR the reset, so a core reset in mid-traffic reaches all of it.
+captured at the advance after each read. With idle cycles between the two the
+capture relies on the macro holding its output, which its pin description
+states but the kit's own simulation model does not do. We keep this as an open
+point: a capture register at the edge after each read would remove it. Every
+clock gate enable in the correction path is the advance OR the reset, so a core reset in mid-traffic reaches all of it.
 
 History memory
 --------------
@@ -185,6 +187,9 @@ Delay tracking is therefore held to 25 UI either side of D_w. At D = 468 the
 anchor is 9 and the early symbol of symbol 51 would be block B - 8, which is
 not yet written, so that one early/late product is left out. For the correlator
 stream, Q follows ``feed_delay`` in the same way.
+
+Block B is written at the advance after its slice, so after N blocks the fill
+is min(N - 1, 64), and the first advance after reset writes nothing.
 
 Unwritten history. SRAM contents are unknown after reset, so every window word
 carries a written flag. A word is written if its block was sliced since the
@@ -272,7 +277,10 @@ T_1 to T_12 (39 steps). At every advance the unit compares the programmed gain
 and decay, as they stand before that edge, with the values its table (or its
 running computation) was started from. If they differ, that advance is step 1
 of a new computation from the programmed values, abandoning any running one.
-If the computation starts at the advance of block B, its 39th step is at the
+The new table is built in working registers and replaces the active one as a
+whole after the 39th step, until which every stage reads the old table,
+T_0 = 2 g of the old gain included. If the computation starts at the advance
+of block B, its 39th step is at the
 advance of block B + 38, and every step registered at the advance of block
 B + 39 or later uses the new table. A parameter changed at the advance of block
 B (an adaptation step) is therefore first compared at the advance of B + 1. The

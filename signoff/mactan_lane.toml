@@ -41,6 +41,27 @@ modes = ["func"]
 output_ns = [0.0, 0.4894]
 
 [[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.4894]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.4894]
+
+# In shift mode every data port is timed against scan_clk with half its period.
+[[timing.port]]
+name = ["in_data", "in_valid", "req_in_*", "rsp_in_*", "rst_n", "scan_in*", "scan_en"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["out_data", "out_valid", "req_out_*", "rsp_out_*", "scan_out*"]
+modes = ["shift"]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5

@@ -1,0 +1,131 @@
+COMMA := ,
+PROJECT := $(abspath $(dir $(firstword $(MAKEFILE_LIST))))
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON_EXE ?= /opt/eda/bin/python3
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+
+.DEFAULT_GOAL := help
+.PHONY: help ci ci-flow lane-synth lane-floorplan lane-global-place lane-place lane-report lane-picture lane-clean
+
+help:
+	@echo "lane-synth lane-floorplan lane-global-place lane-place lane-report lane-picture ci-flow ci"
+
+# LANE FLOW
+# Each stage runs again only when the hash of its inputs, and of the stages before it, changes.
+LANE_CONFIG := $(PROJECT)/flow/lane/config.mk
+LANE_BUILD := $(PROJECT)/build/lane
+LANE_STAMPS := $(LANE_BUILD)/stamps
+LANE_RESULTS := $(LANE_BUILD)/results/asap7/mactan_lane/base
+LANE_THREADS := 6
+# The platform sets DONT_USE_CELLS itself, so only make's command line can add DFFHQx4, which has no scan twin.
+LANE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+# The lane's ORFS runs see a clean environment, so nothing that another level's settings export reaches them.
+LANE_ORFS = env -i PATH="$$PATH" HOME="$$HOME" TMPDIR=/tmp LANG=C.UTF-8 \
+	FLOW_HOME=$(FLOW_HOME) PYTHON_EXE=$(PYTHON_EXE) OMP_NUM_THREADS=$(LANE_THREADS) \
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(LANE_CONFIG) WORK_HOME=$(LANE_BUILD) NUM_CORES=$(LANE_THREADS) \
+	DONT_USE_CELLS='$(LANE_DONT_USE)'
+LANE_OPENROAD = env TMPDIR=/tmp OMP_NUM_THREADS=$(LANE_THREADS) openroad -no_init -threads $(LANE_THREADS) -exit
+
+# A stage's key covers the key before it, its own scripts and its section of config.mk.
+lane_key = $(shell (echo '$(1)'; cat $(2); sed -n '$(3)' $(LANE_CONFIG)) | sha256sum | cut -c1-16)
+
+LANE_RTL := $(shell python3 $(PROJECT)/flow/lane/rtl_files.py $(PROJECT)/rtl mactan_lane)
+LANE_SYNTH_KEY := $(call lane_key,$(LANE_DONT_USE),$(LANE_RTL) $(PROJECT)/flow/lane/rtl_files.py \
+	$(PROJECT)/constraints/mactan_lane_func.sdc,1$(COMMA)/^# FLOORPLAN/p)
+LANE_FLOORPLAN_KEY := $(call lane_key,$(LANE_SYNTH_KEY),$(PROJECT)/flow/lane/floorplan.py \
+	$(PROJECT)/flow/lane/floorplan_place.tcl $(PROJECT)/flow/lane/pdn.tcl \
+	$(PROJECT)/flow/lane/scan_swap.tcl $(PROJECT)/flow/scan/scan_insert.tcl,/^# FLOORPLAN/$(COMMA)/^# PLACEMENT/p)
+LANE_GLOBAL_PLACE_KEY := $(call lane_key,$(LANE_FLOORPLAN_KEY),$(PROJECT)/flow/lane/scan_stitch.tcl,/^# PLACEMENT/$(COMMA)$$p)
+LANE_PLACE_KEY := $(call lane_key,$(LANE_GLOBAL_PLACE_KEY),$(PROJECT)/flow/lane/detail_place_post.tcl,/^# PLACEMENT/$(COMMA)$$p)
+
+lane-synth: $(LANE_STAMPS)/synth-$(LANE_SYNTH_KEY)
+lane-floorplan: $(LANE_STAMPS)/floorplan-$(LANE_FLOORPLAN_KEY)
+lane-global-place: $(LANE_STAMPS)/global_place-$(LANE_GLOBAL_PLACE_KEY)
+lane-place: $(LANE_STAMPS)/place-$(LANE_PLACE_KEY)
+
+$(LANE_STAMPS)/synth-%:
+	rm -f $(LANE_STAMPS)/synth-* $(LANE_STAMPS)/floorplan-* $(LANE_STAMPS)/global_place-* $(LANE_STAMPS)/place-*
+	$(LANE_ORFS) clean_synth
+	$(LANE_ORFS) synth
+	$(LANE_OPENROAD) -python $(PROJECT)/flow/lane/unit_cells.py $(LANE_RESULTS)/1_synth.odb \
+		| tee $(LANE_BUILD)/unit_cells.rpt
+	mkdir -p $(LANE_STAMPS) && touch $@
+
+$(LANE_STAMPS)/floorplan-%: $(LANE_STAMPS)/synth-$(LANE_SYNTH_KEY)
+	rm -f $(LANE_STAMPS)/floorplan-* $(LANE_STAMPS)/global_place-* $(LANE_STAMPS)/place-*
+	mkdir -p $(LANE_BUILD)/floorplan
+	$(LANE_OPENROAD) -python $(PROJECT)/flow/lane/floorplan.py $(LANE_RESULTS)/1_synth.odb \
+		$(LANE_CONFIG) $(PROJECT)/flow/lane/pdn.tcl $(LANE_BUILD)/floorplan
+	$(LANE_ORFS) clean_floorplan
+	$(LANE_ORFS) do-floorplan
+	touch $@
+
+$(LANE_STAMPS)/global_place-%: $(LANE_STAMPS)/floorplan-$(LANE_FLOORPLAN_KEY)
+	rm -f $(LANE_STAMPS)/global_place-* $(LANE_STAMPS)/place-*
+	$(LANE_ORFS) clean_place
+	$(LANE_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	touch $@
+
+$(LANE_STAMPS)/place-%: $(LANE_STAMPS)/global_place-$(LANE_GLOBAL_PLACE_KEY)
+	rm -f $(LANE_STAMPS)/place-*
+	$(LANE_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	touch $@
+
+# LANE REPORTS
+LANE_PLACED := $(LANE_RESULTS)/3_5_place_dp.odb
+
+lane-report: lane-place
+	for period in 978.8 941; do \
+		$(LANE_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/lane/report_timing.tcl RUN_LOG_NAME_STEM=placed_timing_$$period \
+			LANE_REPORT_ODB=$(LANE_PLACED) LANE_REPORT_PERIOD=$$period > $(LANE_BUILD)/placed_timing_$$period.rpt; \
+	done
+	$(LANE_OPENROAD) -python $(PROJECT)/flow/lane/unit_cells.py $(LANE_PLACED) > $(LANE_BUILD)/placed_cells.rpt
+	$(LANE_OPENROAD) -python $(PROJECT)/scripts/check_floorplan.py $(LANE_PLACED) $(LANE_CONFIG) \
+		> $(LANE_BUILD)/placed_floorplan.rpt
+
+lane-picture: lane-place
+	$(LANE_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/lane/picture.tcl RUN_LOG_NAME_STEM=picture \
+		LANE_REPORT_ODB=$(LANE_PLACED) LANE_PICTURE=$(LANE_BUILD)/placed_lane.png
+
+lane-clean:
+	rm -rf $(LANE_BUILD)
+
+# CI
+# The lane through global placement, then its constraints, placement and grid, its floorplan and sign-off's early checks.
+LANE_GLOBAL_PLACED := $(LANE_RESULTS)/3_3_place_gp.odb
+LANE_SIGNOFF_CONFIG ?= signoff/mactan_lane.toml
+CI_TARGETS += ci-flow
+
+ci-flow: lane-global-place
+	pids=""; \
+	for job in func shift VDD VSS; do \
+		$(LANE_ORFS) run NUM_CORES=1 RUN_SCRIPT=$(PROJECT)/flow/lane/check_placed.tcl RUN_LOG_NAME_STEM=check_$$job \
+			LANE_CHECK_ODB=$(LANE_GLOBAL_PLACED) LANE_CHECK_JOB=$$job > $(LANE_BUILD)/check_$$job.log 2>&1 & \
+		pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	grep -h "^FAIL\|^CHECK\|^Error" $(LANE_BUILD)/check_*.log || true; exit $$status
+	status=0; $(LANE_OPENROAD) -python $(PROJECT)/scripts/check_floorplan.py $(LANE_GLOBAL_PLACED) $(LANE_CONFIG) \
+		> $(LANE_BUILD)/check_floorplan.log 2>&1 || status=1; \
+	grep "FAIL\|CHECK\|utilization" $(LANE_BUILD)/check_floorplan.log; exit $$status
+	test -f $(LANE_SIGNOFF_CONFIG)
+	signoff run $(LANE_SIGNOFF_CONFIG) --early $(LANE_GLOBAL_PLACED)
+
+-include $(PROJECT)/flow/top/top.mk
+
+# CI CHECKS
+# The model and bench checks run first, since they take minutes and the flow takes most of an hour.
+.PHONY: ci-model ci-bench ci-top-early
+ci-model:
+	python3 tests/test_model.py
+
+ci-bench:
+	signoff run signoff/mactan_lane.toml --only lock,design,bench --out build/signoff/ci_lane_bench -j 4
+	signoff run signoff/mactan.toml --only lock,design,bench --out build/signoff/ci_top_bench -j 4
+
+ci-top-early: ci-flow top-synth
+	signoff run signoff/mactan.toml --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff/ci_top_early
+
+ci: ci-model ci-bench ci-flow ci-top-early

@@ -1,0 +1,74 @@
+LANE_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+LANE_PROJECT := $(abspath $(LANE_FLOW_DIR)/../..)
+export LANE_BUILD ?= $(LANE_PROJECT)/build/lane
+
+# DESIGN
+export PLATFORM = asap7
+export DESIGN_NAME = mactan_lane
+export DESIGN_NICKNAME = mactan_lane
+export VERILOG_FILES := $(shell python3 $(LANE_FLOW_DIR)/rtl_files.py $(LANE_PROJECT)/rtl mactan_lane)
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(LANE_PROJECT)/constraints/mactan_lane_func.sdc
+# ORFS unsets SDC_FILE after the tree; the hooks that read the SDC again use this name.
+export LANE_SDC = $(SDC_FILE)
+export LANE_SHIFT_SDC = $(LANE_PROJECT)/constraints/mactan_lane_shift.sdc
+export NUM_CORES = 6
+
+# HISTORY SRAM
+export LANE_RAM_LEF = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+export LANE_RAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+export ADDITIONAL_LEFS = $(LANE_RAM_LEF)
+export ADDITIONAL_LIBS = $(LANE_RAM_LIB)
+# The fake SRAM has no layout, so the merge takes an empty cell for it.
+export GDS_ALLOW_EMPTY = fakeregfile.*
+
+# CORNERS
+# LVT comes first and gives the flops and clock buffers; synthesis maps at the slow corner.
+# SLVT is kept for the timing ECO: with it, ABC made a third of the cells SLVT, over the base revision's 15%.
+export ASAP7_USE_VT = LVT RVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(LANE_RAM_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(LANE_RAM_LIB)
+
+# SYNTHESIS
+# Every module keeps its name, so cells can be counted by unit.
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_REPEATABLE_BUILD = 1
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+
+# FLOORPLAN
+# The stock metrics of each stage take minutes at this size; the lane's own reports replace them.
+export SKIP_REPORT_METRICS = 1
+# floorplan.py writes the outline and the placement of macros, pins and blockages from the synthesized area.
+export LANE_FLOORPLAN_DIR = $(LANE_BUILD)/floorplan
+-include $(LANE_FLOORPLAN_DIR)/outline.mk
+export FOOTPRINT_TCL = $(LANE_FLOORPLAN_DIR)/floorplan.tcl
+export LANE_UTILIZATION = 0.52
+export LANE_GROWTH = 0.16
+export LANE_ASPECT = 2.0
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2.16
+export MACRO_ROWS_HALO_Y = 1.08
+export PDN_TCL = $(LANE_FLOW_DIR)/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+# Synthesis buffers go at the floorplan; the resizer after global placement buffers by the real wires.
+export REMOVE_ABC_BUFFERS = 1
+
+# SCAN
+export LANE_SCAN_TCL = $(LANE_PROJECT)/flow/scan/scan_insert.tcl
+export LANE_SCAN_CHAINS = 8
+export LANE_SCAN_REPORT = $(LANE_BUILD)/scan_chains.rpt
+export POST_FLOORPLAN_TCL = $(LANE_FLOW_DIR)/scan_swap.tcl
+export POST_GLOBAL_PLACE_TCL = $(LANE_FLOW_DIR)/scan_stitch.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.62
+# The routability loop of the global placer did not settle at this size (overflow about 160 through many
+# inflation rounds, 40 minutes), so the lane is placed by density and timing alone.
+export GPL_ROUTABILITY_DRIVEN = 0
+export POST_DETAIL_PLACE_TCL = $(LANE_FLOW_DIR)/detail_place_post.tcl
+export HOLD_SLACK_MARGIN = 10

@@ -1,0 +1,2 @@
+source $::env(LANE_SCAN_TCL)
+scan_swap_flops

@@ -1,0 +1,63 @@
+TOP_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+TOP_PROJECT := $(abspath $(TOP_FLOW_DIR)/../..)
+TOP_BUILD ?= $(TOP_PROJECT)/build/top
+TOP_LANE_VIEWS ?= $(TOP_BUILD)/lane_views
+# The lane's RTL stays out: its Liberty view is the only mactan_lane that synthesis sees.
+TOP_RTL ?= $(shell python3 $(TOP_FLOW_DIR)/rtl_files.py $(TOP_PROJECT)/rtl mactan mactan_lane)
+
+# DESIGN
+export PLATFORM = asap7
+export DESIGN_NAME = mactan
+export DESIGN_NICKNAME = mactan
+export VERILOG_FILES = $(TOP_RTL)
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(TOP_PROJECT)/constraints/mactan_func.sdc
+# ORFS unsets SDC_FILE after the tree; hooks that read the SDC again use this name.
+export TOP_SDC = $(SDC_FILE)
+export NUM_CORES = 4
+
+# LANE VIEWS
+export ADDITIONAL_LEFS = $(TOP_LANE_VIEWS)/mactan_lane.lef
+export ADDITIONAL_LIBS = $(TOP_LANE_VIEWS)/mactan_lane_SS.lib
+
+# CORNERS
+# Synthesis maps at the slow corner; the later stages repair against slow and fast.
+export ASAP7_USE_VT = LVT RVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TOP_LANE_VIEWS)/mactan_lane_SS.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TOP_LANE_VIEWS)/mactan_lane_FF.lib
+
+# SYNTHESIS
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export SYNTH_REPEATABLE_BUILD = 1
+
+# FLOORPLAN
+# The stock metrics of each stage take minutes at this size; report_placed.tcl replaces them.
+export SKIP_REPORT_METRICS = 1
+-include $(TOP_BUILD)/floorplan/floorplan.mk
+export FOOTPRINT_TCL = $(TOP_FLOW_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(TOP_FLOW_DIR)/regions.tcl
+export TOP_FLOORPLAN_TCL = $(TOP_BUILD)/floorplan/floorplan.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
+export MAX_ROUTING_LAYER = M7
+
+# SCAN
+# Chain 8 holds the top's own flops; the shared scan script swaps and stitches them.
+export TOP_SCAN_TCL = $(TOP_PROJECT)/flow/scan/scan_insert.tcl
+export TOP_SCAN_REPORT = $(TOP_BUILD)/reports/scan_chain_8.rpt
+export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/scan_swap.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60
+export PRE_RESIZE_TCL = $(TOP_FLOW_DIR)/ports.tcl
+export POST_RESIZE_TCL = $(TOP_FLOW_DIR)/repair.tcl
+export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/fence.tcl

@@ -1,0 +1,2 @@
+source $::env(TOP_SCAN_TCL)
+scan_swap_flops
