@@ -73,12 +73,12 @@ Corrected sizes
    * - Lane cells
      - 26,000
      - 178,700
-   * - Top cells (own logic, lanes as black boxes)
+   * - Top cells (own logic, lanes as macros)
      - 14,000
-     - 14,800 (quick synthesis of the top RTL)
+     - 18,114, of which the correlator is 16,196 (``make top-synth``)
    * - Chip cells
      - 222,000
-     - about 1,444,000
+     - about 1,447,000
    * - SRAMs
      - 80
      - 64

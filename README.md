@@ -54,7 +54,7 @@ and the flows through placement. The figures below come from commit 85e8c27
 | ECO trial clock, placed lane | 941 ps reported | WNS -857 ps | runs/lane_place.rst |
 | Symbols per cycle, eight lanes | at least 416 | 416 | runs/bench.rst |
 | Lane cells | 26,000 planned (52,000 in the limits) | 178,665 at three sections | runs/lane_synthesis.rst |
-| Top cells, own logic | 14,000 planned (28,000 in the limits) | about 14,800, quick synthesis | runs/lane_synthesis.rst |
+| Top cells, own logic | 14,000 planned (28,000 in the limits) | 18,114 (correlator 16,196), flow synthesis on the placed lane views | runs/lane_synthesis.rst |
 | SRAMs | 80 | 64 (8 a lane at three sections) | runs/lane_synthesis.rst |
 | Lane outline | twice as tall as wide, 52% routed | 170.6 x 337.0 um, 48.4% placed | runs/lane_place.rst |
 | Top outline, channels | about 4.5 to 1, channels at most 12 um | not yet measured on the real lane | |
