@@ -125,7 +125,10 @@ ci-bench:
 	signoff run signoff/mactan_lane.toml --only lock,design,bench --out build/signoff/ci_lane_bench -j 4
 	signoff run signoff/mactan.toml --only lock,design,bench --out build/signoff/ci_top_bench -j 4
 
-ci-top-early: ci-flow top-synth
+# The top takes the lane's views from the database that ci-flow has just placed, which does not exist when make
+# reads this file, so the top is made by a second make.
+ci-top-early: ci-flow
+	$(MAKE) --no-print-directory top-synth TOP_LANE_ODB=$(LANE_GLOBAL_PLACED)
 	signoff run signoff/mactan.toml --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff/ci_top_early
 
 ci: ci-model ci-bench ci-flow ci-top-early
