@@ -17,6 +17,17 @@ name = "shift"
 sdc = ["constraints/mactan_shift.sdc"]
 
 # PORTS
+# In shift mode the tester drives and samples every data port against scan_clk.
+[[timing.port]]
+name = ["scan_in", "rst_n", "in_data", "in_valid", "hresetn", "hsel", "haddr", "htrans", "hwrite", "hsize", "hburst", "hprot", "hmastlock", "hready", "hwdata"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["scan_out", "out_data", "out_valid", "hrdata", "hreadyout", "hresp"]
+modes = ["shift"]
+output_ns = [0.0, 2.0]
+
 [[timing.port]]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"

@@ -70,7 +70,11 @@ Closed in this revision:
 - The testbench: ten runs pass bit-exact on the RTL of both levels.
 - Lane floorplan, scan swap and stitch (8 chains of 1,557 flops), power grid
   and placement, with the floorplan checks passing.
-- ``signoff run --early`` passes (PARTIAL) on the placed lane.
+- ``signoff run --early`` passes (PARTIAL) on the globally placed lane and on
+  the top's synthesized netlist.
+- The top is synthesized on the lane's placed views (18,114 cells of its own).
+  Its placement on the real lane views, outline ratio and channel widths are
+  not yet recorded.
 
 Open, each with its row in signoff/pending where the sign-off command judges it:
 
@@ -83,7 +87,9 @@ Open, each with its row in signoff/pending where the sign-off command judges it:
   mutants are not in CI yet. Coverage is not measured.
 - The streams rely on the SRAM holding its output across idle cycles (plan,
   "Lane pipeline").
-- The CI flow takes about an hour, against an aim of 20 minutes, because lane
-  synthesis alone takes 22 minutes.
+- CI takes about 76 minutes on a clean checkout (58 through the lane's early
+  run, 18 for the top's synthesis and early run), against an aim of 20
+  minutes, because lane synthesis and global placement take about 20 minutes
+  each at this size.
 - Nothing is routed. Clock trees, hand-off views and sign-off of layouts are
   the next milestone's work.
