@@ -157,7 +157,7 @@ Budgets
        core sized at 12,200 um2 routes at 55 to 60%.
      - The outline is sized from the scan netlist plus that growth. It joins
        the limits at RTL freeze, after the first routed run.
-     - utilization script on the routed lane (next milestone)
+     - utilization script on the routed lane (not yet routed)
 
 Second reading
 --------------

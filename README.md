@@ -92,4 +92,4 @@ Open, each with its row in signoff/pending where the sign-off command judges it:
   minutes, because lane synthesis and global placement take about 20 minutes
   each at this size.
 - Nothing is routed. Clock trees, hand-off views and sign-off of layouts are
-  the next milestone's work.
+  the next revision's work.
