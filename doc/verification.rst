@@ -266,9 +266,10 @@ Not covered
 Simulation time
 ---------------
 
-Measured on this machine with Verilator 5.046 and the RTL at four sections.
-The model runs on one thread, and the time is the CPU time of each run, since
-the wall time varies with the other load of the machine.
+We measured each run on this machine with Verilator 5.046, the RTL at three
+sections and the plusargs of the sign-off configuration. Every run uses one
+thread, and the time is its CPU time, since the wall time varies with the
+other load of the machine.
 
 .. list-table::
    :header-rows: 1
@@ -278,58 +279,63 @@ the wall time varies with the other load of the machine.
      - Simulated
      - CPU time
    * - workload
-     - 15,070
-     - 14.8 us
-     - 20.3 s
+     - 12,127
+     - 11.9 us
+     - 1.7 s
    * - gaps
-     - 15,777
-     - 15.4 us
-     - 21.2 s
+     - 12,830
+     - 12.6 us
+     - 1.8 s
    * - registers
-     - 24,404
-     - 23.9 us
-     - 31.2 s
+     - 21,751
+     - 21.3 us
+     - 2.3 s
    * - reset_core
-     - 20,660
-     - 20.2 us
-     - 27.1 s
+     - 16,349
+     - 16.0 us
+     - 1.8 s
    * - reset_ahb
-     - 18,645
-     - 18.3 us
-     - 24.6 s
+     - 15,850
+     - 15.5 us
+     - 1.7 s
    * - reset_both
-     - 29,099
-     - 28.5 us
-     - 37.1 s
+     - 24,780
+     - 24.3 us
+     - 2.7 s
    * - adapt
-     - 19,606
-     - 19.2 us
-     - 26.1 s
+     - 16,345
+     - 16.0 us
+     - 2.8 s
    * - correlator
-     - 15,384
-     - 15.1 us
-     - 20.0 s
+     - 12,601
+     - 12.3 us
+     - 1.4 s
    * - correlator_change
-     - 14,910
-     - 14.6 us
-     - 18.8 s
+     - 12,270
+     - 12.0 us
+     - 1.5 s
    * - history
-     - 20,170
-     - 19.7 us
-     - 26.2 s
+     - 16,055
+     - 15.7 us
+     - 1.7 s
    * - total
-     - 193,725
-     - 189.7 us
-     - 252.6 s
+     - 160,958
+     - 157.6 us
+     - 19.3 s
 
-All runs together take about six times the specification's 40 s, so this is
-an open item. Two causes dominate.
+All runs together stay within the specification's 40 s. The model runs at
+about 8,300 clk cycles per second.
 
-- The model runs at about 750 clk cycles per second. A profile puts 86% of
-  the time in one combinational process of ``history_stream`` (wide bit-select
-  assignments), and under 2% in the bench. Holding the idle samples constant
-  changes nothing.
-- A core-side access costs about 36 clk cycles through the four-phase bridge.
-  The 233 reads of each case's ``final.hex`` take about 8,400 cycles per run,
-  and the setup writes most of the rest, so bus traffic is about three
-  quarters of all simulated cycles.
+The seven levels of the realignment shifter are written as whole-vector
+shifts, one per level, with the largest step first. Verilator evaluates each
+level in a few word operations. The same function written as loops over the
+entries of a packed array in one process took 86% of the simulation time,
+and all runs then took 143 s. A formal equivalence check in Yosys shows the
+two forms equal at every port.
+
+Bus traffic is now the larger share. A core-side access costs about 37 clk
+cycles through the four-phase bridge, so the 185 reads of each case's
+``final.hex`` take about 6,600 cycles and the workload's 104 setup writes
+about 3,900, more than half of every run. The bench keeps all of them, since
+the runs are within the limit. Gate-level simulation does not gain from the
+shifter's form, so its time follows these cycle counts.

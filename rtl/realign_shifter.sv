@@ -10,46 +10,48 @@ module realign_shifter
   output logic [TAP_SYMBOLS-1:0]      tap_written
 );
 
-  // Entries past the window read as unwritten, so a shift above 102 marks the
-  // taps that fall outside it.
-  localparam int LEVELS = 7;
-  localparam int SPAN = TAP_SYMBOLS + (1 << LEVELS) - 1;
+  logic [WINDOW_SYMBOLS-1:0]   window_written;
+  logic [2*WINDOW_SYMBOLS-1:0] level6_code;
+  logic [2*WINDOW_SYMBOLS-1:0] level5_code;
+  logic [2*WINDOW_SYMBOLS-1:0] level4_code;
+  logic [2*WINDOW_SYMBOLS-1:0] level3_code;
+  logic [2*WINDOW_SYMBOLS-1:0] level2_code;
+  logic [2*WINDOW_SYMBOLS-1:0] level1_code;
+  logic [2*WINDOW_SYMBOLS-1:0] level0_code;
+  logic [WINDOW_SYMBOLS-1:0]   level6_written;
+  logic [WINDOW_SYMBOLS-1:0]   level5_written;
+  logic [WINDOW_SYMBOLS-1:0]   level4_written;
+  logic [WINDOW_SYMBOLS-1:0]   level3_written;
+  logic [WINDOW_SYMBOLS-1:0]   level2_written;
+  logic [WINDOW_SYMBOLS-1:0]   level1_written;
+  logic [WINDOW_SYMBOLS-1:0]   level0_written;
 
-  // Each entry is {written, code}.
-  logic [SPAN-1:0][2:0] window;
-  logic [SPAN-1:0][2:0] current;
-  logic [SPAN-1:0][2:0] shifted;
-
-  // WINDOW ENTRIES
-  for (genvar i = 0; i < SPAN; i++) begin : g_window
-    if (i < WINDOW_SYMBOLS) begin : g_inside
-      assign window[i] = {word_written[i / SYMBOLS], window_code[2*i +: 2]};
-    end else begin : g_outside
-      assign window[i] = '0;
-    end
-  end
+  // WRITTEN FLAGS
+  assign window_written = {{SYMBOLS{word_written[2]}}, {SYMBOLS{word_written[1]}}, {SYMBOLS{word_written[0]}}};
 
   // SHIFT LEVELS
-  always_comb begin
-    current = window;
-    for (int l = LEVELS - 1; l >= 0; l--) begin
-      for (int i = 0; i < SPAN; i++) begin
-        if (!shift[l]) begin
-          shifted[i] = current[i];
-        end else if (i + (1 << l) < SPAN) begin
-          shifted[i] = current[i + (1 << l)];
-        end else begin
-          shifted[i] = '0;
-        end
-      end
-      current = shifted;
-    end
-  end
+  // Each level moves whole vectors and fills with zeros, so a shift above 102
+  // marks the taps past the window as unwritten. The largest step comes
+  // first, which leaves the later levels only the entries the taps can
+  // still reach.
+  assign level6_code = shift[6] ? (window_code >> 128) : window_code;
+  assign level5_code = shift[5] ? (level6_code >> 64) : level6_code;
+  assign level4_code = shift[4] ? (level5_code >> 32) : level5_code;
+  assign level3_code = shift[3] ? (level4_code >> 16) : level4_code;
+  assign level2_code = shift[2] ? (level3_code >> 8) : level3_code;
+  assign level1_code = shift[1] ? (level2_code >> 4) : level2_code;
+  assign level0_code = shift[0] ? (level1_code >> 2) : level1_code;
+
+  assign level6_written = shift[6] ? (window_written >> 64) : window_written;
+  assign level5_written = shift[5] ? (level6_written >> 32) : level6_written;
+  assign level4_written = shift[4] ? (level5_written >> 16) : level5_written;
+  assign level3_written = shift[3] ? (level4_written >> 8) : level4_written;
+  assign level2_written = shift[2] ? (level3_written >> 4) : level3_written;
+  assign level1_written = shift[1] ? (level2_written >> 2) : level2_written;
+  assign level0_written = shift[0] ? (level1_written >> 1) : level1_written;
 
   // TAPS
-  for (genvar m = 0; m < TAP_SYMBOLS; m++) begin : g_tap
-    assign tap_code[2*m +: 2] = current[m][1:0];
-    assign tap_written[m] = current[m][2] & shift_valid;
-  end
+  assign tap_code = level0_code[2*TAP_SYMBOLS-1:0];
+  assign tap_written = level0_written[TAP_SYMBOLS-1:0] & {TAP_SYMBOLS{shift_valid}};
 
 endmodule
