@@ -380,7 +380,8 @@ occupies offsets 0x20 + 0x20 s to 0x34 + 0x20 s.
      - ``SEC_STATUS``
      - RO
      - 0
-     - [0] powers unit busy
+     - [0] powers unit busy: the gain or decay differs from the values of
+       the table or a computation is running
 
 A section resets disabled, with nothing frozen, a gain step of 2 and a decay
 step of 1. A disabled section contributes nothing and does not adapt.
@@ -421,7 +422,24 @@ Requests that meet
      - Outcome
    * - Bus write of a parameter and an adaptation step of it in the same clk
        cycle
-     - The write wins and the step is lost. The powers unit restarts.
+     - The write wins and the step is lost. The powers unit captures the
+       written value at the next advance.
+   * - Bus write of the gain or decay while the powers unit computes
+     - The next advance captures the programmed values and abandons the
+       running computation. The 39 steps follow, and the new table is used
+       from the 40th advance after the capture. Until then the old table
+       stays active.
+   * - ``LANE_CTRL[8]`` or the section's enable cleared during a period or
+       with a step pending
+     - The counts, the final counts and the pending step clear at every
+       advance while either is clear, so a pending step is lost. Counting
+       starts again with the block copied at the first advance with both set.
+       The period then running still ends at the next block B with B + 1 a
+       multiple of 2^N, so its first step may count fewer than 2^N blocks.
+   * - ``LANE_CTRL`` N written during a period
+     - Blocks already copied keep their last-of-period flags. Blocks copied
+       afterwards take the new N, so the running period ends at the first
+       block B copied after the write with B + 1 a multiple of the new 2^N.
    * - Bus write of a delay while it is being tracked
      - D_w and the tracked delay take the written value. The stream is
        anchored again, and its two previous window words count as unwritten

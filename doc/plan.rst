@@ -235,10 +235,12 @@ Feed-forward sums. For j = 0 to 12,
 State. The state s(B) is the tail entering block B. The loop moves two blocks
 per step:
 
-    s(B) = sat16( ((P_26 * s(B-2)) >>> 12) + ((P_13 * v(B-2)) >>> 12) + v(B-1) )
+    s(B) = sat16( ((P_26 * s(B-2) + P_13 * v(B-2)) >>> 12) + v(B-1) )
 
-with s and v of negative blocks taken as zero. The loop holds one multiply-add
-over two register stages, and v(B-1) enters in the second.
+with s and v of negative blocks taken as zero. The two products are added
+exactly and shifted once, so the loop's product part has a single truncation.
+The loop holds one multiply-add over two register stages, and v(B-1) enters in
+the second.
 
 Group values.
 
@@ -271,20 +273,30 @@ step reads the table that is active at that advance:
    * - B - 1
      - correction register c_B
 
+The loop's product part and the state products each span two stages. The
+first stage may hold them unshifted in partial form, for example as carry-save
+rows, and the second completes, shifts and adds them. Only the table of the
+first stage is read, and the results are exactly those of the formulas above.
+
 Powers unit. A sequential unit recomputes the table after each change of the
 section's gain or decay, one multiply per advance: a2, P_1, P_2 to P_26 and
-T_1 to T_12 (39 steps). At every advance the unit compares the programmed gain
-and decay, as they stand before that edge, with the values its table (or its
-running computation) was started from. If they differ, that advance is step 1
-of a new computation from the programmed values, abandoning any running one.
+T_1 to T_12 (39 steps). The unit keeps the source values, the gain and decay
+from which its table or its running computation was started. At every advance
+it compares the programmed gain and decay, as they stand before that edge, with
+the source values. If they differ, that advance only captures the programmed
+values into the source registers and abandons any running computation. Steps 1
+to 39 follow at the next 39 advances, unless another difference captures
+again, and take their operands only from the source and working registers.
+
 The new table is built in working registers and replaces the active one as a
-whole after the 39th step, until which every stage reads the old table,
-T_0 = 2 g of the old gain included. If the computation starts at the advance
-of block B, its 39th step is at the
-advance of block B + 38, and every step registered at the advance of block
-B + 39 or later uses the new table. A parameter changed at the advance of block
-B (an adaptation step) is therefore first compared at the advance of B + 1. The
-gain that the adaptation reads (for sign(g)) is the active one.
+whole at the 39th step, until which every stage reads the old table, T_0 = 2 g
+of the old gain included. If the capture is at the advance of block B, the
+39th step is at the advance of block B + 39, and every step registered at the
+advance of block B + 40 or later uses the new table. A parameter changed at
+the advance of block B (an adaptation step) is therefore captured at the
+advance of B + 1 and first used at the advance of B + 41. The unit is busy
+while the programmed values differ from the source values or a computation is
+running.
 
 A disabled section has all its pipeline and state registers cleared at every
 advance and adds nothing to the correction. Its table keeps following its
@@ -315,23 +327,64 @@ sign of each of the 52 symbols:
   decisions up to 3 UI newer than D.
 
 Here sign(x) is -1 if x < 0 and +1 otherwise, and the sign of a decision is
-that of its level. Each count is 16 bits and saturates. The error signs of
-block B are registered at its slice, so block B is counted at the next advance,
-the slice of block B + 1, with the regressors of block B carried along. The
-period is 2^N valid blocks (N from ``LANE_CTRL``). When B is the last block of
-a period (B + 1 a multiple of 2^N), then at the slice of block B + 1 every
-unfrozen parameter of an enabled section steps by the sign of its count
-including block B, the counts clear, and the limiter of the interface note
-applies:
+that of its level. Each count is 16 bits and saturates.
 
-- g becomes g + 2^gain_step for a positive count and g - 2^gain_step for a
-  negative one;
+Pipeline. The three sums above are the contributions of block B. We form
+them, count them and step the parameters over four advances after the slice
+of block B, and every stage registers only at advances:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Advance
+     - Registered in each section
+   * - B + 1
+     - copy: the 52 error signs of block B (registered at its slice in the
+       north band), sign(g) of the table active at this advance, the
+       regressors of block B carried along (sign(t_B[j]), sign(s(B)), the
+       late, centre and early taps of the last symbol of each group with
+       their written flags) and the last-of-period flag of block B
+   * - B + 2
+     - contribution: the gain, decay and delay contributions of block B and
+       its last-of-period flag
+   * - B + 3
+     - counts: each count becomes sat16(count + contribution). After the last
+       block of a period the sums are kept as the final counts, a step is
+       marked pending and the counts restart at zero, so block B + 1 is the
+       first of the next period
+   * - B + 4
+     - step: with a step pending, every unfrozen parameter steps by the sign
+       of its final count
+
+Period end. The period is 2^N valid blocks (N from ``LANE_CTRL``). Block B is
+the last of a period when B + 1 is a multiple of 2^N. We decide this at the
+copy advance B + 1 from the block number since reset and N as they stand before
+that edge, and the flag travels with block B, so a new N applies to the blocks
+copied after it is written.
+
+Step. The step passes the limiter of the interface note:
+
+- g becomes g + 2^gain_step for a positive final count and g - 2^gain_step for
+  a negative one;
 - a becomes a + 2^decay_step or a - 2^decay_step;
-- D becomes D + 1 for a positive count and D - 1 for a negative one.
+- D becomes D + 1 for a positive final count and D - 1 for a negative one.
 
-A zero count leaves the parameter alone. A delay step taken at the slice of
-block B + 1 is first used by the read of block B + 9, which is issued at the
-next advance.
+A zero final count leaves the parameter alone. The freeze bits, step sizes,
+D_w and decay bounds are those that stand at the step advance. A delay step
+taken at the slice of block B + 4 is first used by the read of block B + 12,
+which is issued at the next advance. A gain or decay step is captured by the
+powers unit at the next advance.
+
+Clears. A section adapts while it is enabled and ``LANE_CTRL[8]`` is set, both
+as they stand before the edge. At an advance where either is clear, all four
+stages clear: the copy is invalid, the contribution is zero and not last, the
+counts and final counts are zero, and no step is pending. A pending step is
+therefore lost if the section or adaptation is off at its advance. The first
+advance after reset has no block before it, so its copy is invalid, and an
+invalid copy gives a zero contribution that is not last. When adaptation is
+turned on again, counting starts with the block copied at the first advance
+that adapts, and the first step follows the end of the period that is then
+running.
 
 Top
 ---

@@ -16,6 +16,9 @@ FEED_DELAY_MAX = 3137
 DECAY_BOUND = 4064
 GAIN_LIMIT = 511
 POWERS_STEPS = 39
+# a capture advance, then the 39 steps
+POWERS_LATENCY = POWERS_STEPS + 1
+ADAPT_STAGES = 4
 FEED_HOLD_BLOCKS = 10
 
 ID_VALUE = 0x4D494952
@@ -130,9 +133,10 @@ class Table:
 
 
 class PowersUnit:
-    """One multiply per advance: step 1 a2, step 2 P_1, steps 3 to 27
-    P_2..P_26, steps 28 to 39 T_1..T_12. The active table is swapped as a
-    whole after step 39 (double buffered); until then every stage reads the
+    """A capture advance loads the programmed values into the source
+    registers, then one multiply per advance: step 1 a2, step 2 P_1, steps 3
+    to 27 P_2..P_26, steps 28 to 39 T_1..T_12. The active table is swapped as
+    a whole at step 39 (double buffered); until then every stage reads the
     previous table."""
 
     def __init__(self, gain, decay):
@@ -140,6 +144,7 @@ class PowersUnit:
         # the unit starts idle.
         self.active = Table.build(gain, decay)
         self.source = (gain, decay)
+        self.running = False
         self.step = 0
         self.work_a2 = 0
         self.work_powers = [4096] + [0] * 26
@@ -148,13 +153,16 @@ class PowersUnit:
     def busy(self, gain, decay):
         # Decision: busy while a computation runs or the programmed values
         # differ from those of the table or running computation.
-        return self.step != 0 or (gain, decay) != self.source
+        return self.running or (gain, decay) != self.source
 
     def advance(self, gain, decay):
         if (gain, decay) != self.source:
+            # capture advance: no multiply, any running computation abandoned
             self.source = (gain, decay)
+            self.running = True
             self.step = 0
-        elif self.step == 0:
+            return
+        if not self.running:
             return
         self.step += 1
         source_gain, source_decay = self.source
@@ -174,6 +182,7 @@ class PowersUnit:
             terms[0] = 2 * source_gain
             self.active = Table(source_gain, source_decay, self.work_a2,
                                 list(self.work_powers), terms)
+            self.running = False
             self.step = 0
 
 
@@ -275,6 +284,7 @@ class Section:
         self.powers = PowersUnit(self.gain, self.decay)
         self.stream = Stream(self.delay_written)
         self.clear_pipeline()
+        self.clear_adaptation()
 
     def clear_pipeline(self):
         zero13 = [0] * GROUPS
@@ -304,10 +314,29 @@ class Section:
         self.c2_values = zero13
         self.c2_state = 0
         self.c2_taps = EMPTY_TAPS
-        # adaptation counts
+
+    def clear_adaptation(self):
+        # copy (block X - 1)
+        self.copy_valid = False
+        self.copy_errors = [False] * SYMBOLS
+        self.copy_gain = 0
+        self.copy_values = [0] * GROUPS
+        self.copy_state = 0
+        self.copy_taps = EMPTY_TAPS
+        self.copy_last = False
+        # contribution (block X - 2)
+        self.contribution_gain = 0
+        self.contribution_decay = 0
+        self.contribution_delay = 0
+        self.contribution_last = False
+        # counts (block X - 3) and the final counts of the last period
         self.count_gain = 0
         self.count_decay = 0
         self.count_delay = 0
+        self.final_gain = 0
+        self.final_decay = 0
+        self.final_delay = 0
+        self.step_pending = False
 
     def advance_pipeline(self, table, taps):
         """Section registers of one advance, all from pre-edge values and
@@ -356,51 +385,93 @@ class Section:
             for k in range(j + 1):
                 total += groups[k] * terms[j - k]
             sums.append(total)
-        self.s1_loop = ((powers[26] * state) >> 12) + ((powers[13] * value) >> 12)
+        # one floor of the exact sum of both products
+        self.s1_loop = (powers[26] * state + powers[13] * value) >> 12
         self.s1_groups = groups
         self.s1_sums = sums
         self.s1_taps = taps
 
-    def count(self, errors_negative, table_gain):
-        """Counts of the block held in c2 with its error signs."""
+    def contribution(self, errors_negative, table_gain, values, state, taps):
+        """Gain, decay and delay contributions of one block from its error
+        signs and carried regressors."""
         gain_sign = sign(table_gain)
-        values = self.c2_values
-        count_gain = 0
+        contribution_gain = 0
         for j in range(GROUPS):
             tail_sign = gain_sign if values[j] >= 0 else -gain_sign
             for q in range(4):
-                count_gain += -tail_sign if errors_negative[4 * j + q] else tail_sign
+                contribution_gain += -tail_sign if errors_negative[4 * j + q] else tail_sign
         errors_sum = sum(-1 if negative else 1 for negative in errors_negative)
-        count_decay = errors_sum * sign(self.c2_state)
-        levels = self.c2_taps.levels
-        written = self.c2_taps.written
-        count_delay = 0
+        contribution_decay = errors_sum * sign(state)
+        levels = taps.levels
+        written = taps.written
+        contribution_delay = 0
         for j in range(GROUPS):
             # only the last symbol of a group sees the tail at its own delay
             k = 4 * j + 3
             error_gain = -gain_sign if errors_negative[k] else gain_sign
             for m, weight in ((k, 1), (k + 1, 1), (k + 2, EARLY_WEIGHT)):
                 if written[m]:
-                    count_delay -= weight * error_gain * sign(levels[m])
-        self.count_gain = sat(self.count_gain + count_gain, 16)
-        self.count_decay = sat(self.count_decay + count_decay, 16)
-        self.count_delay = sat(self.count_delay + count_delay, 16)
+                    contribution_delay -= weight * error_gain * sign(levels[m])
+        return contribution_gain, contribution_decay, contribution_delay
+
+    def adapt(self, copy_valid, errors_negative, table_gain, last):
+        """Adaptation registers of one advance with adaptation on, all from
+        pre-edge values: the step of block X - 4, the counts of X - 3, the
+        contribution of X - 2 and the copy of block X - 1 (its error signs,
+        the active table's gain and the regressors held in c2)."""
+        # STEP (block X - 4)
+        if self.step_pending:
+            self.adaptation_step()
+
+        # COUNT (block X - 3)
+        count_gain = sat(self.count_gain + self.contribution_gain, 16)
+        count_decay = sat(self.count_decay + self.contribution_decay, 16)
+        count_delay = sat(self.count_delay + self.contribution_delay, 16)
+        self.step_pending = self.contribution_last
+        if self.contribution_last:
+            self.final_gain = count_gain
+            self.final_decay = count_decay
+            self.final_delay = count_delay
+            count_gain = count_decay = count_delay = 0
+        self.count_gain = count_gain
+        self.count_decay = count_decay
+        self.count_delay = count_delay
+
+        # CONTRIBUTION (block X - 2)
+        if self.copy_valid:
+            (self.contribution_gain, self.contribution_decay,
+             self.contribution_delay) = self.contribution(
+                self.copy_errors, self.copy_gain, self.copy_values, self.copy_state, self.copy_taps)
+            self.contribution_last = self.copy_last
+        else:
+            self.contribution_gain = 0
+            self.contribution_decay = 0
+            self.contribution_delay = 0
+            self.contribution_last = False
+
+        # COPY (block X - 1)
+        self.copy_valid = copy_valid
+        self.copy_errors = errors_negative
+        self.copy_gain = table_gain
+        self.copy_values = self.c2_values
+        self.copy_state = self.c2_state
+        self.copy_taps = self.c2_taps
+        self.copy_last = last
 
     def adaptation_step(self):
-        if not self.freeze_gain and self.count_gain != 0:
+        # Decision: freezes, step sizes, D_w and the decay bounds are taken as
+        # they stand at the step advance.
+        if not self.freeze_gain and self.final_gain != 0:
             step = 1 << self.gain_step
-            self.gain = sat_gain(self.gain + (step if self.count_gain > 0 else -step))
-        if not self.freeze_decay and self.count_decay != 0:
+            self.gain = sat_gain(self.gain + (step if self.final_gain > 0 else -step))
+        if not self.freeze_decay and self.final_decay != 0:
             step = 1 << self.decay_step
             # projected by the lane in the same advance
-            self.decay = self.decay + (step if self.count_decay > 0 else -step)
-        if not self.freeze_delay and self.count_delay != 0:
+            self.decay = self.decay + (step if self.final_decay > 0 else -step)
+        if not self.freeze_delay and self.final_delay != 0:
             low = max(DELAY_MIN, self.delay_written - TRACK_RANGE)
             high = min(DELAY_MAX, self.delay_written + TRACK_RANGE)
-            self.delay = clip(self.delay + (1 if self.count_delay > 0 else -1), low, high)
-        self.count_gain = 0
-        self.count_decay = 0
-        self.count_delay = 0
+            self.delay = clip(self.delay + (1 if self.final_delay > 0 else -1), low, high)
 
 
 # LANE
@@ -469,9 +540,12 @@ class Lane:
     #   X + 3  section stage 3: state products (table of this advance)
     #   X + 2  section stage 4: t
     #   X + 1  correction register c
-    #   X - 1  adaptation counts (error signs and regressors of block X - 1)
+    #   X - 1  adaptation copy (error signs and regressors of block X - 1)
+    #   X - 2  adaptation contribution
+    #   X - 3  adaptation counts, final counts and step pending
+    #   X - 4  adaptation step of the parameters
     # The regressors t, s and taps are carried from stage 4 through two more
-    # registers to the count. The feed taps of stream NUM_SECTIONS are carried
+    # registers to the copy. The feed taps of stream NUM_SECTIONS are carried
     # five registers from the capture to the slice of their block.
 
     def step(self, samples):
@@ -499,12 +573,13 @@ class Lane:
         self.correction = [sat((total + 32) >> 6, 10) for total in totals]
 
         # SECTIONS
-        # Decisions: no block is counted and none written at the first advance
-        # after reset. Counts clear while adaptation or the section is off.
-        # The stream of a disabled section keeps reading. The period end uses
-        # the block number since reset and N as it stands before the edge.
-        # sign(g) comes from the table active at the counting advance.
-        period_end = x_block > 0 and x_block % (1 << self.period_log2) == 0
+        # No block is copied and none written at the first advance after
+        # reset. The four adaptation stages clear at an advance where the
+        # section or adaptation is off. The stream of a disabled section keeps
+        # reading. The last-of-period flag of block X - 1 uses the block
+        # number since reset and N as it stands before the edge, and sign(g)
+        # comes from the table active at the copy advance.
+        last = x_block > 0 and x_block % (1 << self.period_log2) == 0
         low = self.decay_low()
         for section in sections:
             gain_before = section.gain
@@ -513,16 +588,11 @@ class Lane:
             table = section.powers.active
             taps = section.stream.taps
             section.stream.advance(self, delay_before)
+            if section.enable and self.adapt_enable:
+                section.adapt(x_block > 0, self.errors_register, table.gain, last)
+            else:
+                section.clear_adaptation()
             if section.enable:
-                # adaptation: block X - 1 counted at the slice of block X
-                if self.adapt_enable and x_block > 0:
-                    section.count(self.errors_register, table.gain)
-                    if period_end:
-                        section.adaptation_step()
-                else:
-                    section.count_gain = 0
-                    section.count_decay = 0
-                    section.count_delay = 0
                 section.advance_pipeline(table, taps)
             else:
                 section.clear_pipeline()

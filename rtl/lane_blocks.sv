@@ -49,7 +49,8 @@ module lane_blocks
   assign write_enable = advance & held;
 
   // PERIOD END
-  // The advance that slices block B + 1 counts block B, the last of its
+  // The advance that slices block B + 1 copies block B into the sections'
+  // adaptation, and the flag travels with it. B is the last block of its
   // period when B + 1 is a multiple of 2^N.
   assign period_mask = 15'((32'd1 << period_log2) - 32'd1);
   assign period_end = held && ((blocks_sliced[14:0] & period_mask) == '0);

@@ -32,7 +32,9 @@ module lane_chain
   output logic [SYMBOLS-1:0]          rsp_out_feed_decision,
 
   output logic                        take,
+  output logic                        request_take,
   output logic                        feed_delay_write,
+  output logic                        feed_stream_write,
   input  logic [31:0]                 read_data,
   input  logic                        feed_valid,
   input  logic [SYMBOLS-1:0]          feed_error,
@@ -40,22 +42,39 @@ module lane_chain
 );
 
   logic feed_selected;
+  logic feed_delay_change;
 
   // REQUEST CHAIN
   // The request registers also hold the taken request for the lane's decode.
+  // request_take lets the lane decode a request at the pins, one cycle
+  // ahead of its take.
+  assign request_take = req_in_valid && req_in_hop == '0;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       req_out_valid <= 1'b0;
       take <= 1'b0;
     end else begin
       req_out_valid <= req_in_valid && req_in_hop != '0;
-      take <= req_in_valid && req_in_hop == '0;
+      take <= request_take;
     end
   end
 
-  // feed_delay_write marks the first cycle with a new feed_delay.
+  // FEED DELAY CHANGE
+  // Both registers mark the first cycle with a new feed_delay. The feed
+  // stream has its own copy so that each can be placed by its loads. Yosys
+  // merges a kept register into an equal one without the attribute, so
+  // both carry it.
+  assign feed_delay_change = req_in_feed_delay != req_out_feed_delay;
+
+  (* keep *)
   always_ff @(posedge clk) begin
-    feed_delay_write <= (req_in_feed_delay != req_out_feed_delay);
+    feed_delay_write <= feed_delay_change;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    feed_stream_write <= feed_delay_change;
   end
 
   always_ff @(posedge clk) begin
@@ -75,7 +94,7 @@ module lane_chain
 
   // RESPONSE CHAIN
   // A taken request is answered at the edge after its take, 2 cycles after it
-  // was on req_in.
+  // was on req_in. read_data is zero unless the taken request is a read.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rsp_out_valid <= 1'b0;
@@ -86,7 +105,7 @@ module lane_chain
 
   always_ff @(posedge clk) begin
     if (take) begin
-      rsp_out_rdata <= req_out_write ? 32'd0 : read_data;
+      rsp_out_rdata <= read_data;
     end else begin
       rsp_out_rdata <= rsp_in_rdata;
     end

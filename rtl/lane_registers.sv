@@ -4,6 +4,9 @@ module lane_registers
 (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          request_take,
+  input  logic                          request_write,
+  input  logic [OFFSET_WIDTH-1:0]       request_offset,
   input  logic                          take,
   input  logic                          take_write,
   input  logic [OFFSET_WIDTH-1:0]       take_offset,
@@ -26,13 +29,19 @@ module lane_registers
   localparam logic [7:0] LANE_STATUS = 8'h04;
   localparam logic [7:0] DECAY_MIN = 8'h08;
   localparam logic [7:0] DECAY_MAX = 8'h0C;
-  localparam logic [4:0] SEC_DELAY = 5'h04;
+  localparam int LANE_READS = 4;
+  localparam int SECTION_BASE = 32;
+  localparam int SECTION_STRIDE = 32;
+  localparam int SEC_DELAY = 4;
 
   logic [DECAY_WIDTH-1:0] decay_min;
   logic [DECAY_WIDTH-1:0] decay_max;
   logic                   lane_write;
   logic [2:0]             region;
-  logic [31:0]            lane_read_data;
+  logic                   request_read;
+  logic [LANE_READS-1:0]  lane_read;
+  logic [NUM_SECTIONS-1:0] section_read;
+  logic [NUM_SECTIONS-1:0] delay_take;
 
   assign lane_write = take & take_write;
   assign region = take_offset[7:5];
@@ -78,38 +87,51 @@ module lane_registers
     assign section_write[s] = lane_write && region == 3'(s + 1);
   end
 
+  // PIN DECODE
+  // Delay writes and read selections are decoded from the request at the
+  // pins and registered with its take, so that the cycle after the take
+  // holds only wires and selection.
+  assign request_read = request_take && !request_write;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      delay_take <= '0;
+      lane_read <= '0;
+      section_read <= '0;
+    end else begin
+      for (int s = 0; s < NUM_SECTIONS; s++) begin
+        delay_take[s] <= request_take && request_write
+          && request_offset == OFFSET_WIDTH'(SECTION_BASE + SECTION_STRIDE * s + SEC_DELAY);
+        section_read[s] <= request_read && request_offset[7:5] == 3'(s + 1);
+      end
+      lane_read[0] <= request_read && request_offset == LANE_CTRL;
+      lane_read[1] <= request_read && request_offset == LANE_STATUS;
+      lane_read[2] <= request_read && request_offset == DECAY_MIN;
+      lane_read[3] <= request_read && request_offset == DECAY_MAX;
+    end
+  end
+
   // A delay write reaches the section register at the edge that sets
   // delay_write, so the stream sees both in the same cycle.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       delay_write <= '0;
     end else begin
-      for (int s = 0; s < NUM_SECTIONS; s++) begin
-        delay_write[s] <= section_write[s] && take_offset[4:0] == SEC_DELAY;
-      end
+      delay_write <= delay_take;
     end
   end
 
   // READ
-  always_comb begin
-    case (take_offset)
-      LANE_CTRL:   lane_read_data = {23'd0, adapt_enable, 4'd0, period_log2};
-      LANE_STATUS: lane_read_data = {blocks_sliced, 9'd0, fill};
-      DECAY_MIN:   lane_read_data = {20'd0, decay_min};
-      DECAY_MAX:   lane_read_data = {20'd0, decay_max};
-      default:     lane_read_data = '0;
-    endcase
-  end
-
+  // The selections are one-hot and all clear unless the taken request is a
+  // read, so the read data is an AND-OR of the registers.
   always_comb begin
     read_data = '0;
-    if (region == 3'd0) begin
-      read_data = lane_read_data;
-    end
+    read_data = read_data | ({32{lane_read[0]}} & {23'd0, adapt_enable, 4'd0, period_log2});
+    read_data = read_data | ({32{lane_read[1]}} & {blocks_sliced, 9'd0, fill});
+    read_data = read_data | ({32{lane_read[2]}} & {20'd0, decay_min});
+    read_data = read_data | ({32{lane_read[3]}} & {20'd0, decay_max});
     for (int s = 0; s < NUM_SECTIONS; s++) begin
-      if (region == 3'(s + 1)) begin
-        read_data = section_read_data[32*s +: 32];
-      end
+      read_data = read_data | ({32{section_read[s]}} & section_read_data[32*s +: 32]);
     end
   end
 

@@ -44,7 +44,14 @@ module mactan_lane
   localparam int VALUE_BITS = GROUPS * VALUE_WIDTH;
 
   logic                             rst_pin;
-  logic                             lane_rst_n;
+  logic                             samples_rst_n;
+  logic                             blocks_rst_n;
+  logic                             correction_rst_n;
+  logic                             registers_rst_n;
+  logic                             feed_rst_n;
+  logic                             chain_rst_n;
+  logic [NUM_STREAMS-1:0]           stream_rst_n;
+  logic [NUM_SECTIONS-1:0]          section_rst_n;
 
   logic                             advance;
   logic                             sliced;
@@ -59,7 +66,9 @@ module mactan_lane
   logic                             period_end;
 
   logic                             take;
+  logic                             request_take;
   logic                             feed_delay_write;
+  logic                             feed_stream_write;
   logic [31:0]                      read_data;
   logic [3:0]                       period_log2;
   logic                             adapt_enable;
@@ -81,11 +90,56 @@ module mactan_lane
   logic [SYMBOLS-1:0]               feed_decision;
 
   // RESET
-  // The rst_n pin register and one distribution stage. Every other clk
-  // register of the lane uses lane_rst_n.
+  // The rst_n pin register, then one copy of the lane reset for each unit,
+  // all at the same depth, so every clk register enters and leaves reset on
+  // the same edge. The copies have equal inputs, and the keep attribute
+  // stops synthesis from merging them back into one register.
   always_ff @(posedge clk) begin
     rst_pin <= rst_n;
-    lane_rst_n <= rst_pin;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    samples_rst_n <= rst_pin;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    blocks_rst_n <= rst_pin;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    correction_rst_n <= rst_pin;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    registers_rst_n <= rst_pin;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    feed_rst_n <= rst_pin;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    chain_rst_n <= rst_pin;
+  end
+
+  for (genvar k = 0; k < NUM_STREAMS; k++) begin : g_stream_reset
+    (* keep *)
+    always_ff @(posedge clk) begin
+      stream_rst_n[k] <= rst_pin;
+    end
+  end
+
+  for (genvar s = 0; s < NUM_SECTIONS; s++) begin : g_section_reset
+    (* keep *)
+    always_ff @(posedge clk) begin
+      section_rst_n[s] <= rst_pin;
+    end
   end
 
   // SCAN
@@ -95,7 +149,7 @@ module mactan_lane
   // SAMPLE PATH
   lane_samples u_samples (
     .clk            (clk),
-    .rst_n          (lane_rst_n),
+    .rst_n          (samples_rst_n),
     .scan_en        (scan_en),
     .in_data        (in_data),
     .in_valid       (in_valid),
@@ -111,7 +165,7 @@ module mactan_lane
   // BLOCK TIME
   lane_blocks u_blocks (
     .clk           (clk),
-    .rst_n         (lane_rst_n),
+    .rst_n         (blocks_rst_n),
     .scan_en       (scan_en),
     .advance       (advance),
     .period_log2   (period_log2),
@@ -126,7 +180,7 @@ module mactan_lane
   for (genvar k = 0; k < NUM_STREAMS; k++) begin : g_stream
     history_stream u_stream (
       .clk           (clk),
-      .rst_n         (lane_rst_n),
+      .rst_n         (stream_rst_n[k]),
       .scan_en       (scan_en),
       .advance       (advance),
       .block_index   (blocks_sliced[5:0]),
@@ -145,7 +199,7 @@ module mactan_lane
   // The last stream runs at the correlator delay.
   assign stream_delay[FEED_STREAM] = req_out_feed_delay;
   assign stream_delay_written[FEED_STREAM] = req_out_feed_delay;
-  assign stream_delay_write[FEED_STREAM] = feed_delay_write;
+  assign stream_delay_write[FEED_STREAM] = feed_stream_write;
 
   // SECTIONS
   for (genvar s = 0; s < NUM_SECTIONS; s++) begin : g_section
@@ -153,7 +207,7 @@ module mactan_lane
       .INDEX (s)
     ) u_section (
       .clk            (clk),
-      .rst_n          (lane_rst_n),
+      .rst_n          (section_rst_n[s]),
       .scan_en        (scan_en),
       .advance        (advance),
       .tap_code       (stream_tap_code[s]),
@@ -179,7 +233,7 @@ module mactan_lane
   // CORRECTION
   lane_correction u_correction (
     .clk           (clk),
-    .rst_n         (lane_rst_n),
+    .rst_n         (correction_rst_n),
     .scan_en       (scan_en),
     .advance       (advance),
     .section_value (section_value),
@@ -189,7 +243,10 @@ module mactan_lane
   // LANE REGISTERS
   lane_registers u_registers (
     .clk               (clk),
-    .rst_n             (lane_rst_n),
+    .rst_n             (registers_rst_n),
+    .request_take      (request_take),
+    .request_write     (req_in_write),
+    .request_offset    (req_in_addr),
     .take              (take),
     .take_write        (req_out_write),
     .take_offset       (req_out_addr),
@@ -209,7 +266,7 @@ module mactan_lane
   // CORRELATOR FEED
   lane_feed u_feed (
     .clk            (clk),
-    .rst_n          (lane_rst_n),
+    .rst_n          (feed_rst_n),
     .scan_en        (scan_en),
     .advance        (advance),
     .sliced         (sliced),
@@ -225,7 +282,7 @@ module mactan_lane
   // CHAINS
   lane_chain u_chain (
     .clk                   (clk),
-    .rst_n                 (lane_rst_n),
+    .rst_n                 (chain_rst_n),
     .req_in_valid          (req_in_valid),
     .req_in_write          (req_in_write),
     .req_in_hop            (req_in_hop),
@@ -251,7 +308,9 @@ module mactan_lane
     .rsp_out_feed_error    (rsp_out_feed_error),
     .rsp_out_feed_decision (rsp_out_feed_decision),
     .take                  (take),
+    .request_take          (request_take),
     .feed_delay_write      (feed_delay_write),
+    .feed_stream_write     (feed_stream_write),
     .read_data             (read_data),
     .feed_valid            (feed_valid),
     .feed_error            (feed_error),

@@ -28,6 +28,7 @@ module section
   localparam int TABLE_WIDTH = GAIN_WIDTH + 1;
 
   logic enable;
+  logic value_enable;
   logic live;
   logic block_clock;
   logic signed [GAIN_WIDTH-1:0] gain;
@@ -153,12 +154,23 @@ module section
 
   // VALUE OUTPUT
   // The lane adds only enabled sections, so the value is masked as soon as
-  // the enable falls, before the next advance clears the pipeline.
-  always_comb begin
-    for (int j = 0; j < GROUPS; j++) begin
-      value_negative[j] = group_value[j][SUM_WIDTH-1];
-      value[VALUE_WIDTH*j+:VALUE_WIDTH] = enable ? VALUE_WIDTH'($signed(group_value[j])) : '0;
+  // the enable falls, before the next advance clears the pipeline. The mask
+  // uses its own copy of the enable, written by the same SEC_CTRL write,
+  // so that the path into the correction register starts next to the value
+  // registers. The keep attribute stops synthesis from merging the copy
+  // with the enable.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      value_enable <= 1'b0;
+    end else if (write_valid && write_offset == 5'h00) begin
+      value_enable <= write_data[0];
     end
+  end
+
+  for (genvar j = 0; j < GROUPS; j++) begin : g_value
+    assign value_negative[j] = group_value[j][SUM_WIDTH-1];
+    assign value[VALUE_WIDTH*j+:VALUE_WIDTH] = value_enable ? VALUE_WIDTH'($signed(group_value[j])) : '0;
   end
 
 endmodule

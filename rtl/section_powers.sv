@@ -1,4 +1,4 @@
-// Sequential powers unit: one multiply per advance, table swapped whole after step 39.
+// Sequential powers unit: capture advance, one multiply per advance, table swapped whole at step 39.
 module section_powers
   import mactan_pkg::*;
 #(
@@ -24,7 +24,6 @@ module section_powers
   localparam int WORK_POWERS = GROUPS;
   localparam int WORK_TERMS = GROUPS - 2;
   localparam int LAST_POWER_STEP = 2 * GROUPS + 1;
-  localparam int LAST_STEP = POWERS_STEPS - 1;
   localparam int ROTATIONS = POWERS_STEPS - LAST_POWER_STEP - 1;
 
   logic [5:0] step;
@@ -36,38 +35,40 @@ module section_powers
   logic [WORK_TERMS-1:0][TABLE_WIDTH-1:0] work_term;
 
   // STEP DECODE
-  // step counts the steps done, so this advance performs step + 1.
+  // step is the step that the next advance performs, 0 when idle. The
+  // comparison only gates register enables, and the operand selects are
+  // registered with the step counter, so the multiplier starts at registers.
   logic restart;
-  logic power_first;
-  logic power_chain;
-  logic power_fill;
+  logic [5:0] next_step;
+  logic square_step;
+  logic power_step;
+  logic first_step;
+  logic fill_step;
   logic term_step;
   logic swap;
 
   assign restart = gain != source_gain || decay != source_decay;
   assign busy = restart || step != '0;
-  assign power_first = !restart && step == 6'd1;
-  assign power_chain = !restart && step >= 6'd2 && step < 6'(LAST_POWER_STEP);
-  assign power_fill = !restart && step >= 6'd1 && step <= 6'(WORK_POWERS);
-  assign term_step = !restart && step >= 6'(LAST_POWER_STEP);
-  assign swap = !restart && step == 6'(LAST_STEP);
+  assign power_step = step >= 6'd1 && step <= 6'(LAST_POWER_STEP);
+  assign first_step = step == 6'd1 || step == 6'd2;
+  assign fill_step = step >= 6'd2 && step <= 6'(WORK_POWERS + 1);
+  assign swap = step == 6'(POWERS_STEPS);
 
   // MULTIPLIER
+  // Step 1 squares the decay into running and first, so that every later
+  // power step multiplies running by first.
   logic [POWER_WIDTH-1:0] factor;
   logic signed [POWER_WIDTH:0] multiplier;
   logic [POWER_WIDTH-1:0] result;
   logic [POWER_WIDTH-1:0] unused_fraction;
 
   always_comb begin
-    if (restart) begin
-      factor = decay;
-      multiplier = {1'b0, decay};
+    if (square_step) begin
+      factor = source_decay;
+      multiplier = {1'b0, source_decay};
     end else if (term_step) begin
       factor = work_power[WORK_POWERS-1];
       multiplier = {{(POWER_WIDTH - GAIN_WIDTH){source_gain[GAIN_WIDTH-1]}}, source_gain, 1'b0};
-    end else if (power_first) begin
-      factor = running;
-      multiplier = {1'b0, running};
     end else begin
       factor = running;
       multiplier = {1'b0, first};
@@ -103,49 +104,59 @@ module section_powers
 
   clock_gate u_running_gate (
     .clk        (clk),
-    .enable     (advance && (restart || power_first || power_chain)),
+    .enable     (advance && !restart && power_step),
     .test_enable(scan_en),
     .gated_clock(running_clock)
   );
 
   clock_gate u_first_gate (
     .clk        (clk),
-    .enable     (advance && power_first),
+    .enable     (advance && !restart && first_step),
     .test_enable(scan_en),
     .gated_clock(first_clock)
   );
 
   clock_gate u_fill_gate (
     .clk        (clk),
-    .enable     (advance && (power_fill || term_step)),
+    .enable     (advance && !restart && (fill_step || term_step)),
     .test_enable(scan_en),
     .gated_clock(fill_clock)
   );
 
   clock_gate u_term_gate (
     .clk        (clk),
-    .enable     (advance && term_step),
+    .enable     (advance && !restart && term_step),
     .test_enable(scan_en),
     .gated_clock(term_clock)
   );
 
   clock_gate u_table_gate (
     .clk        (clk),
-    .enable     ((advance && swap) || !rst_n),
+    .enable     ((advance && !restart && swap) || !rst_n),
     .test_enable(scan_en),
     .gated_clock(table_clock)
   );
 
   // STEP COUNTER
+  always_comb begin
+    if (restart) begin
+      next_step = 6'd1;
+    end else if (swap || step == '0) begin
+      next_step = '0;
+    end else begin
+      next_step = step + 1'b1;
+    end
+  end
+
   always_ff @(posedge control_clock) begin
     if (!rst_n) begin
       step <= '0;
-    end else if (restart) begin
-      step <= 6'd1;
-    end else if (step == 6'(LAST_STEP)) begin
-      step <= '0;
-    end else if (step != '0) begin
-      step <= step + 1'b1;
+      square_step <= 1'b0;
+      term_step <= 1'b0;
+    end else begin
+      step <= next_step;
+      square_step <= next_step == 6'd1;
+      term_step <= next_step > 6'(LAST_POWER_STEP);
     end
   end
 

@@ -50,6 +50,10 @@ module section_registers
   assign write_gain = write_valid && write_offset == OFFSET_GAIN;
 
   // SEC_CTRL
+  // The section keeps a copy of the enable for its value mask. Yosys merges
+  // a kept register into an equal one without the attribute, so this one
+  // carries it too.
+  (* keep *)
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       enable <= 1'b0;
@@ -65,8 +69,9 @@ module section_registers
   end
 
   // GAIN
-  // Both step results are formed ahead of the step decision, which comes
-  // late in the cycle from the counts.
+  // Both step results are formed from the parameter and its step size, and
+  // the step decision comes straight from the adaptation registers, so the
+  // step cycle holds only the limiter and the selection.
   logic [31:0] gain_odd;
   logic signed [GAIN_WIDTH-1:0] gain_limited;
   logic signed [GAIN_WIDTH+1:0] gain_increment;

@@ -14,191 +14,187 @@ module section_sums
 );
 
   // A term is at most 6 |T_p| and T_p never exceeds |2 g|, so it fits
-  // MULTIPLE_WIDTH bits. The terms of block B are compressed in chunks of
-  // up to four at B - 5 and summed at B - 4. Rows are added modulo
-  // 2^SUM_WIDTH, which is exact since every w_B fits SUM_WIDTH bits.
+  // MULTIPLE_WIDTH bits. The terms of w_B[j] are compressed by full adders to
+  // at most KEPT_ROWS carry-save rows at B - 5 and added at B - 4. Rows are
+  // added modulo 2^SUM_WIDTH, which is exact since every w_B fits SUM_WIDTH
+  // bits.
   localparam int MULTIPLE_WIDTH = TABLE_WIDTH + 3;
-  localparam int CHUNK = 4;
-  localparam int CHUNKS = (GROUPS + CHUNK - 1) / CHUNK;
+  localparam int KEPT_ROWS = 4;
+
+  function automatic int rows_after(int rows, int levels);
+    int count;
+    count = rows;
+    for (int l = 0; l < levels; l++) begin
+      count = 2 * (count / 3) + count % 3;
+    end
+    return count;
+  endfunction
+
+  function automatic int levels_to(int rows, int target);
+    int levels;
+    levels = 0;
+    while (rows_after(rows, levels) > target) begin
+      levels++;
+    end
+    return levels;
+  endfunction
+
+  function automatic int adders_before(int rows, int levels);
+    int count;
+    count = 0;
+    for (int l = 0; l < levels; l++) begin
+      count += rows_after(rows, l) / 3;
+    end
+    return count;
+  endfunction
+
+  function automatic int min_int(int a, int b);
+    return a < b ? a : b;
+  endfunction
 
   // GROUP SUMS
   // n = c0 + c1 + c2 + c3 - 6 with c the decision codes, decoded into a
   // one-hot magnitude 1 to 6 and a sign.
+  function automatic logic [6:1] decode_magnitude(input logic [3:0] code_sum);
+    case (code_sum)
+      4'd0, 4'd12: return 6'b100000;
+      4'd1, 4'd11: return 6'b010000;
+      4'd2, 4'd10: return 6'b001000;
+      4'd3, 4'd9: return 6'b000100;
+      4'd4, 4'd8: return 6'b000010;
+      4'd5, 4'd7: return 6'b000001;
+      default: return '0;
+    endcase
+  endfunction
+
   logic [GROUPS-1:0][6:1] magnitude;
   logic [GROUPS-1:0] negative;
 
-  always_comb begin
-    for (int j = 0; j < GROUPS; j++) begin
-      logic [3:0] code_sum;
-      logic complete;
-      code_sum = '0;
-      complete = live;
-      for (int i = 1; i <= 4; i++) begin
-        code_sum = code_sum + 4'(tap_code[2*(4*j+i)+:2]);
-        complete = complete && tap_written[4*j+i];
-      end
-      magnitude[j] = '0;
-      negative[j] = 1'b0;
-      if (complete) begin
-        case (code_sum)
-          4'd0: magnitude[j] = 6'b100000;
-          4'd1: magnitude[j] = 6'b010000;
-          4'd2: magnitude[j] = 6'b001000;
-          4'd3: magnitude[j] = 6'b000100;
-          4'd4: magnitude[j] = 6'b000010;
-          4'd5: magnitude[j] = 6'b000001;
-          4'd7: magnitude[j] = 6'b000001;
-          4'd8: magnitude[j] = 6'b000010;
-          4'd9: magnitude[j] = 6'b000100;
-          4'd10: magnitude[j] = 6'b001000;
-          4'd11: magnitude[j] = 6'b010000;
-          4'd12: magnitude[j] = 6'b100000;
-          default: magnitude[j] = '0;
-        endcase
-        negative[j] = code_sum < 4'd6;
-      end
-    end
+  for (genvar k = 0; k < GROUPS; k++) begin : g_input
+    logic [3:0] code_sum;
+    logic complete;
+    assign code_sum = 4'(tap_code[2*(4*k+1)+:2]) + 4'(tap_code[2*(4*k+2)+:2])
+      + 4'(tap_code[2*(4*k+3)+:2]) + 4'(tap_code[2*(4*k+4)+:2]);
+    assign complete = live && (&tap_written[4*k+1+:4]);
+    assign magnitude[k] = complete ? decode_magnitude(code_sum) : '0;
+    assign negative[k] = complete && code_sum < 4'd6;
   end
 
   // MULTIPLES OF THE TABLE
   logic [GROUPS-1:0][6:1][MULTIPLE_WIDTH-1:0] multiple;
 
-  always_comb begin
-    for (int p = 0; p < GROUPS; p++) begin
-      logic signed [MULTIPLE_WIDTH-1:0] single;
-      logic signed [MULTIPLE_WIDTH-1:0] triple;
-      if (p == 0) begin
-        single = MULTIPLE_WIDTH'($signed({table_gain, 1'b0}));
-      end else begin
-        single = MULTIPLE_WIDTH'($signed(term[p]));
-      end
-      triple = single + (single <<< 1);
-      multiple[p][1] = single;
-      multiple[p][2] = single <<< 1;
-      multiple[p][3] = triple;
-      multiple[p][4] = single <<< 2;
-      multiple[p][5] = single + (single <<< 2);
-      multiple[p][6] = triple <<< 1;
+  for (genvar p = 0; p < GROUPS; p++) begin : g_multiple
+    logic signed [MULTIPLE_WIDTH-1:0] single;
+    logic signed [MULTIPLE_WIDTH-1:0] triple;
+    if (p == 0) begin : g_gain
+      assign single = MULTIPLE_WIDTH'($signed({table_gain, 1'b0}));
+    end else begin : g_term
+      assign single = MULTIPLE_WIDTH'($signed(term[p]));
     end
+    assign triple = single + (single <<< 1);
+    assign multiple[p][1] = single;
+    assign multiple[p][2] = single <<< 1;
+    assign multiple[p][3] = triple;
+    assign multiple[p][4] = single <<< 2;
+    assign multiple[p][5] = single + (single <<< 2);
+    assign multiple[p][6] = triple <<< 1;
   end
 
-  // TERMS
-  // A negative term is the inverted selection plus one. The ones ride in
-  // the free low bit of each carry row and as spare bits to B - 4.
-  logic [GROUPS-1:0][GROUPS-1:0][MULTIPLE_WIDTH-1:0] row;
+  for (genvar j = 0; j < GROUPS; j++) begin : g_group
+    localparam int TERMS = j + 1;
+    localparam int LEVELS = levels_to(TERMS, KEPT_ROWS);
+    localparam int ROWS = rows_after(TERMS, LEVELS);
+    localparam int ROW_WIDTH = min_int(MULTIPLE_WIDTH + LEVELS, SUM_WIDTH);
+    localparam int INJECTED = min_int(TERMS, adders_before(TERMS, LEVELS));
+    localparam int SPARES = TERMS - INJECTED;
 
-  always_comb begin
-    row = '0;
-    for (int j = 0; j < GROUPS; j++) begin
-      for (int k = 0; k <= j; k++) begin
-        logic [MULTIPLE_WIDTH-1:0] selected;
+    // TERMS
+    // A negative term is the inverted selection plus one. The ones ride in
+    // the free low bit of each carry row and the rest as spare bits to B - 4.
+    logic [TERMS-1:0][ROW_WIDTH-1:0] term_row;
+
+    for (genvar k = 0; k <= j; k++) begin : g_term
+      logic [MULTIPLE_WIDTH-1:0] selected;
+      always_comb begin
         selected = '0;
         for (int m = 1; m <= 6; m++) begin
           selected = selected | (multiple[j-k][m] & {MULTIPLE_WIDTH{magnitude[k][m]}});
         end
-        selected = selected ^ {MULTIPLE_WIDTH{negative[k]}};
-        row[j][k] = selected;
       end
+      assign term_row[k] = ROW_WIDTH'($signed(selected ^ {MULTIPLE_WIDTH{negative[k]}}));
     end
-  end
 
-  // FIRST HALF, B - 5
-  // Each chunk of up to four terms is compressed by full adders to a sum
-  // row and a carry row. Above the sign bit of the terms every column of a
-  // full adder sees copies of the same bits, so a row is kept only up to
-  // the bit from which the higher bits are copies of it.
-  logic [GROUPS-1:0][CHUNKS-1:0][SUM_WIDTH-1:0] chunk_sum;
-  logic [GROUPS-1:0][CHUNKS-1:0][SUM_WIDTH-1:0] chunk_carry;
-  logic [GROUPS-1:0][CHUNKS-1:0][1:0] chunk_spare;
+    // FIRST HALF, B - 5
+    // Above the sign bit of its inputs each row of a full adder level holds
+    // copies of one bit, so ROW_WIDTH bits keep every row exactly.
+    logic [ROWS-1:0][ROW_WIDTH-1:0] first_rows;
 
-  for (genvar j = 0; j < GROUPS; j++) begin : g_group
-    for (genvar c = 0; c < CHUNKS; c++) begin : g_chunk
-      localparam int FIRST = CHUNK * c;
-      localparam int TERMS = (j - FIRST + 1 < CHUNK) ? j - FIRST + 1 : CHUNK;
-      if (TERMS <= 0) begin : g_unused
-        assign chunk_sum[j][c] = '0;
-        assign chunk_carry[j][c] = '0;
-        assign chunk_spare[j][c] = '0;
-      end else if (TERMS == 1) begin : g_single
-        logic [MULTIPLE_WIDTH-1:0] kept_sum;
-        logic kept_spare;
-        always_ff @(posedge block_clock) begin
-          kept_sum <= row[j][FIRST];
-          kept_spare <= negative[FIRST];
+    if (LEVELS == 0) begin : g_direct
+      assign first_rows = term_row;
+    end else begin : g_tree
+      for (genvar l = 0; l < LEVELS; l++) begin : g_level
+        localparam int INPUTS = rows_after(TERMS, l);
+        localparam int TRIPLES = INPUTS / 3;
+        localparam int OUTPUTS = rows_after(TERMS, l + 1);
+        localparam int OFFSET = adders_before(TERMS, l);
+        logic [INPUTS-1:0][ROW_WIDTH-1:0] rows_in;
+        logic [OUTPUTS-1:0][ROW_WIDTH-1:0] rows_out;
+        if (l == 0) begin : g_first
+          assign rows_in = term_row;
+        end else begin : g_next
+          assign rows_in = g_level[l-1].rows_out;
         end
-        assign chunk_sum[j][c] = SUM_WIDTH'($signed(kept_sum));
-        assign chunk_carry[j][c] = '0;
-        assign chunk_spare[j][c] = {1'b0, kept_spare};
-      end else if (TERMS == 2) begin : g_pair
-        logic [MULTIPLE_WIDTH-1:0] kept_sum;
-        logic [MULTIPLE_WIDTH-1:0] kept_carry;
-        logic [1:0] kept_spare;
-        always_ff @(posedge block_clock) begin
-          kept_sum <= row[j][FIRST];
-          kept_carry <= row[j][FIRST+1];
-          kept_spare <= {negative[FIRST+1], negative[FIRST]};
+        for (genvar t = 0; t < TRIPLES; t++) begin : g_adder
+          logic [ROW_WIDTH-1:0] first;
+          logic [ROW_WIDTH-1:0] second;
+          logic [ROW_WIDTH-1:0] third;
+          logic [ROW_WIDTH-2:0] majority;
+          assign first = rows_in[3*t];
+          assign second = rows_in[3*t+1];
+          assign third = rows_in[3*t+2];
+          assign majority = (first[ROW_WIDTH-2:0] & second[ROW_WIDTH-2:0])
+            | (first[ROW_WIDTH-2:0] & third[ROW_WIDTH-2:0]) | (second[ROW_WIDTH-2:0] & third[ROW_WIDTH-2:0]);
+          assign rows_out[2*t] = first ^ second ^ third;
+          if (OFFSET + t < TERMS) begin : g_one
+            assign rows_out[2*t+1] = {majority, negative[OFFSET+t]};
+          end else begin : g_zero
+            assign rows_out[2*t+1] = {majority, 1'b0};
+          end
         end
-        assign chunk_sum[j][c] = SUM_WIDTH'($signed(kept_sum));
-        assign chunk_carry[j][c] = SUM_WIDTH'($signed(kept_carry));
-        assign chunk_spare[j][c] = kept_spare;
-      end else if (TERMS == 3) begin : g_triple
-        logic [MULTIPLE_WIDTH-1:0] first;
-        logic [MULTIPLE_WIDTH-1:0] second;
-        logic [MULTIPLE_WIDTH-1:0] third;
-        logic [MULTIPLE_WIDTH-1:0] kept_sum;
-        logic [MULTIPLE_WIDTH:0] kept_carry;
-        logic [1:0] kept_spare;
-        assign first = row[j][FIRST];
-        assign second = row[j][FIRST+1];
-        assign third = row[j][FIRST+2];
-        always_ff @(posedge block_clock) begin
-          kept_sum <= first ^ second ^ third;
-          kept_carry <= {(first & second) | (first & third) | (second & third), negative[FIRST]};
-          kept_spare <= {negative[FIRST+2], negative[FIRST+1]};
+        for (genvar r = 3 * TRIPLES; r < INPUTS; r++) begin : g_pass
+          assign rows_out[r-TRIPLES] = rows_in[r];
         end
-        assign chunk_sum[j][c] = SUM_WIDTH'($signed(kept_sum));
-        assign chunk_carry[j][c] = SUM_WIDTH'($signed(kept_carry));
-        assign chunk_spare[j][c] = kept_spare;
-      end else begin : g_quad
-        logic [MULTIPLE_WIDTH-1:0] first;
-        logic [MULTIPLE_WIDTH-1:0] second;
-        logic [MULTIPLE_WIDTH-1:0] third;
-        logic [MULTIPLE_WIDTH:0] partial_sum;
-        logic [MULTIPLE_WIDTH:0] partial_carry;
-        logic [MULTIPLE_WIDTH:0] fourth;
-        logic [MULTIPLE_WIDTH:0] kept_sum;
-        logic [MULTIPLE_WIDTH+1:0] kept_carry;
-        logic [1:0] kept_spare;
-        assign first = row[j][FIRST];
-        assign second = row[j][FIRST+1];
-        assign third = row[j][FIRST+2];
-        assign partial_sum = (MULTIPLE_WIDTH + 1)'($signed(first ^ second ^ third));
-        assign partial_carry = {(first & second) | (first & third) | (second & third), negative[FIRST]};
-        assign fourth = (MULTIPLE_WIDTH + 1)'($signed(row[j][FIRST+3]));
-        always_ff @(posedge block_clock) begin
-          kept_sum <= partial_sum ^ partial_carry ^ fourth;
-          kept_carry <= {(partial_sum & partial_carry) | (partial_sum & fourth) | (partial_carry & fourth),
-                         negative[FIRST+1]};
-          kept_spare <= {negative[FIRST+3], negative[FIRST+2]};
-        end
-        assign chunk_sum[j][c] = SUM_WIDTH'($signed(kept_sum));
-        assign chunk_carry[j][c] = SUM_WIDTH'($signed(kept_carry));
-        assign chunk_spare[j][c] = kept_spare;
       end
+      assign first_rows = g_level[LEVELS-1].rows_out;
     end
-  end
 
-  // SECOND HALF, B - 4
-  always_ff @(posedge block_clock) begin
-    for (int j = 0; j < GROUPS; j++) begin
-      logic [SUM_WIDTH-1:0] total;
+    logic [ROWS-1:0][ROW_WIDTH-1:0] kept_rows;
+    logic [SPARES-1:0] kept_spares;
+
+    always_ff @(posedge block_clock) begin
+      kept_rows <= first_rows;
+      kept_spares <= negative[INJECTED+:SPARES];
+    end
+
+    // SECOND HALF, B - 4
+    logic [SUM_WIDTH-1:0] total;
+    logic [SUM_WIDTH-1:0] kept_total;
+
+    always_comb begin
       total = '0;
-      for (int c = 0; c < CHUNKS; c++) begin
-        total = total + chunk_sum[j][c] + chunk_carry[j][c]
-          + SUM_WIDTH'(chunk_spare[j][c][0]) + SUM_WIDTH'(chunk_spare[j][c][1]);
+      for (int r = 0; r < ROWS; r++) begin
+        total = total + SUM_WIDTH'($signed(kept_rows[r]));
       end
-      sum[j] <= live ? total : '0;
+      for (int s = 0; s < SPARES; s++) begin
+        total = total + SUM_WIDTH'(kept_spares[s]);
+      end
     end
+
+    always_ff @(posedge block_clock) begin
+      kept_total <= live ? total : '0;
+    end
+
+    assign sum[j] = kept_total;
   end
 
 endmodule

@@ -1,4 +1,4 @@
-// Group values t_B: state products with w_B added at B - 3, value register at B - 2.
+// Group values t_B: state products with w_B in carry-save form at B - 3, value register at B - 2.
 module section_values
   import mactan_pkg::*;
 (
@@ -11,30 +11,140 @@ module section_values
 );
 
   // ((P_(j+1) s(B)) >>> 12) + w_B[j] equals (P_(j+1) s(B) + w_B[j] 2^12) >>> 12,
-  // so the sum enters the product's adder tree as one more row. The size of
-  // t_B stays below 2^15 + 13 * 6 * 1022, which SUM_WIDTH bits hold.
+  // so the sum enters the product's carry-save tree as one more row. The size
+  // of t_B stays below 2^15 + 13 * 6 * 1022, which SUM_WIDTH bits hold, so the
+  // rows are formed modulo 2^30 and only their bits 29:12 are kept, with the
+  // carry out of the low 12 bits.
   localparam int PRODUCT_WIDTH = POWER_WIDTH + SUM_WIDTH;
+  localparam int DIGITS = POWER_WIDTH / 2 + 1;
+  localparam int ROWS = DIGITS + 1;
 
-  logic [GROUPS-1:0][SUM_WIDTH-1:0] total;
-
-  always_comb begin
-    for (int j = 0; j < GROUPS; j++) begin
-      logic [POWER_WIDTH-1:0] unused_fraction;
-      {total[j], unused_fraction} = $signed({1'b0, power[j+1]}) * state
-        + (PRODUCT_WIDTH'($signed(sum[j])) <<< POWER_WIDTH);
+  function automatic int rows_after(int rows, int levels);
+    int count;
+    count = rows;
+    for (int l = 0; l < levels; l++) begin
+      count = 2 * (count / 3) + count % 3;
     end
-  end
+    return count;
+  endfunction
 
-  // PRODUCTS WITH SUMS, B - 3
-  logic [GROUPS-1:0][SUM_WIDTH-1:0] product;
+  function automatic int tree_levels(int rows);
+    int levels;
+    levels = 0;
+    while (rows_after(rows, levels) > 2) begin
+      levels++;
+    end
+    return levels;
+  endfunction
 
-  always_ff @(posedge block_clock) begin
-    product <= live ? total : '0;
+  localparam int LEVELS = tree_levels(ROWS);
+
+  // BOOTH ROWS
+  // Radix-4 digits of the unsigned powers. The top digit is 0 or +1, so the
+  // +1 of each negative row fits in the free low bits of the next row.
+  function automatic logic [PRODUCT_WIDTH-1:0] booth_row(
+    input logic [POWER_WIDTH-1:0] coded,
+    input logic [PRODUCT_WIDTH-1:0] operand,
+    input int digit
+  );
+    logic [POWER_WIDTH+2:0] padded;
+    logic [2:0] group;
+    logic [PRODUCT_WIDTH-1:0] magnitude;
+    logic [PRODUCT_WIDTH-1:0] row;
+    padded = {2'b00, coded, 1'b0};
+    group = padded[2*digit+:3];
+    case (group)
+      3'b001, 3'b010, 3'b101, 3'b110: magnitude = operand;
+      3'b011, 3'b100: magnitude = operand << 1;
+      default: magnitude = '0;
+    endcase
+    row = (magnitude ^ {PRODUCT_WIDTH{group[2]}}) << (2 * digit);
+    if (digit > 0) begin
+      row[2*digit-2] = padded[2*digit];
+    end
+    return row;
+  endfunction
+
+  logic [PRODUCT_WIDTH-1:0] state_operand;
+
+  assign state_operand = PRODUCT_WIDTH'(state);
+
+  logic [GROUPS-1:0][SUM_WIDTH-1:0] part_sum;
+  logic [GROUPS-1:0][SUM_WIDTH-1:0] part_carry;
+  logic [GROUPS-1:0] part_low_carry;
+
+  for (genvar j = 0; j < GROUPS; j++) begin : g_group
+    logic [ROWS-1:0][PRODUCT_WIDTH-1:0] booth;
+    logic [PRODUCT_WIDTH-1:0] result_sum;
+    logic [PRODUCT_WIDTH-1:0] result_carry;
+
+    for (genvar d = 0; d < DIGITS; d++) begin : g_digit
+      assign booth[d] = booth_row(power[j+1], state_operand, d);
+    end
+    assign booth[DIGITS] = {sum[j], POWER_WIDTH'(0)};
+
+    // CARRY-SAVE TREE
+    for (genvar l = 0; l < LEVELS; l++) begin : g_level
+      localparam int INPUTS = rows_after(ROWS, l);
+      localparam int TRIPLES = INPUTS / 3;
+      localparam int OUTPUTS = rows_after(ROWS, l + 1);
+      logic [INPUTS-1:0][PRODUCT_WIDTH-1:0] rows_in;
+      logic [OUTPUTS-1:0][PRODUCT_WIDTH-1:0] rows_out;
+      if (l == 0) begin : g_first
+        assign rows_in = booth;
+      end else begin : g_next
+        assign rows_in = g_level[l-1].rows_out;
+      end
+      for (genvar t = 0; t < TRIPLES; t++) begin : g_adder
+        logic [PRODUCT_WIDTH-1:0] first;
+        logic [PRODUCT_WIDTH-1:0] second;
+        logic [PRODUCT_WIDTH-1:0] third;
+        assign first = rows_in[3*t];
+        assign second = rows_in[3*t+1];
+        assign third = rows_in[3*t+2];
+        assign rows_out[2*t] = first ^ second ^ third;
+        assign rows_out[2*t+1] = ((first & second) | (first & third) | (second & third)) << 1;
+      end
+      for (genvar r = 3 * TRIPLES; r < INPUTS; r++) begin : g_pass
+        assign rows_out[r-TRIPLES] = rows_in[r];
+      end
+    end
+
+    assign result_sum = g_level[LEVELS-1].rows_out[0];
+    assign result_carry = g_level[LEVELS-1].rows_out[1];
+
+    // PRODUCT ROWS, B - 3
+    logic low_carry;
+    logic [POWER_WIDTH-1:0] unused_fraction;
+    logic [SUM_WIDTH-1:0] kept_sum;
+    logic [SUM_WIDTH-1:0] kept_carry;
+    logic kept_low_carry;
+
+    assign {low_carry, unused_fraction} = (POWER_WIDTH + 1)'(result_sum[POWER_WIDTH-1:0])
+      + (POWER_WIDTH + 1)'(result_carry[POWER_WIDTH-1:0]);
+
+    always_ff @(posedge block_clock) begin
+      if (!live) begin
+        kept_sum <= '0;
+        kept_carry <= '0;
+        kept_low_carry <= 1'b0;
+      end else begin
+        kept_sum <= result_sum[PRODUCT_WIDTH-1:POWER_WIDTH];
+        kept_carry <= result_carry[PRODUCT_WIDTH-1:POWER_WIDTH];
+        kept_low_carry <= low_carry;
+      end
+    end
+
+    assign part_sum[j] = kept_sum;
+    assign part_carry[j] = kept_carry;
+    assign part_low_carry[j] = kept_low_carry;
   end
 
   // VALUES, B - 2
   always_ff @(posedge block_clock) begin
-    value <= live ? product : '0;
+    for (int j = 0; j < GROUPS; j++) begin
+      value[j] <= live ? part_sum[j] + part_carry[j] + SUM_WIDTH'(part_low_carry[j]) : '0;
+    end
   end
 
 endmodule

@@ -208,7 +208,7 @@ def case_reset(name, seed, blocks, resume, sections):
     setup = []
     for lane in range(LANES):
         # Section 0 takes the longest delay: its stream still reads words
-        # from before the reset when the new tables become active (block 44).
+        # from before the reset when the new tables become active (block 45).
         tails = random_tails(rng, 470, 3190, 100)
         longest = max(tails, key=lambda tail: tail[0])
         if longest[0] < 2700:
@@ -325,12 +325,13 @@ def case_history(sections):
     resume = 160
     # Delays that are not multiples of 4 put the first written symbol inside
     # a group, and 468 has the one tap outside the window. The new tables
-    # become active at advance 39, so only the long delays (first written
-    # block 44 or later) show a straddling group in the outputs.
+    # are first used at advance 40, for block 45, so only the long delays
+    # (first written block 45 or later) show a straddling group in the
+    # outputs.
     delay_sets = [
-        (469, 2289, 1502, 3199), (470, 2290, 1099, 3197), (471, 2291, 1303, 2901),
+        (469, 2341, 1502, 3199), (470, 2342, 1099, 3197), (471, 2347, 1303, 2901),
         (468, 2343, 1711, 3198), (473, 2395, 1245, 3001), (474, 2446, 998, 2703),
-        (523, 2653, 1559, 3150), (3199, 2289, 1777, 951),
+        (523, 2653, 1559, 3150), (3199, 2345, 1777, 951),
     ]
     inputs = []
     setup = []

@@ -80,7 +80,7 @@ def random_data_error(gain, decay, blocks=600, seed=1):
     return worst
 
 
-# STAGE TIMING AGAINST A PLAIN FORM
+# STAGE AND ADAPTATION TIMING AGAINST A PLAIN FORM
 
 def plain_table(gain, decay):
     a2 = decay * decay >> 12
@@ -88,70 +88,191 @@ def plain_table(gain, decay):
     for _ in range(25):
         powers.append(powers[-1] * powers[1] >> 12)
     terms = [powers[p] * 2 * gain >> 12 for p in range(13)]
-    return powers, terms
+    return powers, terms, gain
 
 
-def plain_lane(samples, settings, switch):
-    """The plan's equations evaluated per block with no pipeline registers:
+def one_floor(p26, state, p13, value):
+    return (p26 * state + p13 * value) >> 12
+
+
+def two_floors(p26, state, p13, value):
+    return ((p26 * state) >> 12) + ((p13 * value) >> 12)
+
+
+def plain_contribution(errors, gain, values, state, tap):
+    """Contributions of one block. tap(m) is the decision of tap m
+    (symbol 52 B + m - 1 - D) or None if it is unwritten."""
+    e = [-1 if negative else 1 for negative in errors]
+    g = mm.sign(gain)
+    gain_part = sum(e[k] * mm.sign(values[k >> 2]) * g for k in range(mm.SYMBOLS))
+    decay_part = sum(e) * mm.sign(state)
+    delay_part = 0
+    for j in range(mm.GROUPS):
+        k = 4 * j + 3
+        for m, weight in ((k, 1), (k + 1, 1), (k + 2, mm.EARLY_WEIGHT)):
+            if tap(m) is not None:
+                delay_part -= weight * e[k] * g * mm.sign(tap(m))
+    return gain_part, decay_part, delay_part
+
+
+def plain_step(parameters, counts, control, delay_written):
+    gain, decay, delay = parameters
+    count_gain, count_decay, count_delay = counts
+    if count_gain:
+        gain = mm.sat_gain(gain + (1 if count_gain > 0 else -1) * (1 << (control >> 8 & 7)))
+    if count_decay:
+        decay = mm.clip(decay + (1 if count_decay > 0 else -1) * (1 << (control >> 12 & 7)),
+                        0, mm.DECAY_BOUND)
+    if count_delay:
+        low = max(mm.DELAY_MIN, delay_written - mm.TRACK_RANGE)
+        high = min(mm.DELAY_MAX, delay_written + mm.TRACK_RANGE)
+        delay = mm.clip(delay + (1 if count_delay > 0 else -1), low, high)
+    return gain, decay, delay
+
+
+def plain_lane(samples, settings, latency, loop, adapt=None):
+    """The plan's equations evaluated per block with no pipeline registers.
     w_B and the loop product use the table of advance B - 5, the state
-    products that of advance B - 3. A table started at advance 0 is active
-    from advance `switch`."""
+    products that of advance B - 3, and block B reads with the delay that
+    stands before advance B - 7. A parameter that changes at edge X is
+    captured at X + 1 and its table is active from advance X + 1 + latency.
+    With adapt = (N, control, step_after), block B is counted with sign(g)
+    of the table of advance B + 1, and the step for the last block of a
+    period is at the advance of that block plus step_after. Returns the
+    outputs and the parameters after every advance."""
     reset = plain_table(1, 0)
-    tables = [plain_table(gain, decay) for _, decay, gain in settings]
+    # parameter changes by edge, with the setup writes before every edge
+    changes = [[(-mm.POWERS_LATENCY, (gain, decay, delay))] for delay, decay, gain in settings]
+
+    def standing(s, edge):
+        return [values for at, values in changes[s] if at < edge][-1]
+
+    def table_at(s, advance):
+        if advance - latency < 0:
+            return reset
+        gain, decay, _ = standing(s, advance - latency)
+        return plain_table(gain, decay)
+
     levels = {}
     state = [dict() for _ in settings]
     value = [dict() for _ in settings]
+    counts = [(0, 0, 0) for _ in settings]
     outputs = []
+    parameters = []
     for block, block_samples in enumerate(samples):
         totals = [0] * mm.GROUPS
-        for s, (delay, _, _) in enumerate(settings):
-            def table_at(advance):
-                return tables[s] if advance >= switch else reset
-            powers, terms = table_at(block - 5)
+        regressors = []
+        for s, (delay_written, _, _) in enumerate(settings):
+            delay = standing(s, block - 7)[2]
+            oldest = 52 * (block - mm.anchor(delay_written) + 1)
+
+            def tap(m, block=block, delay=delay, oldest=oldest):
+                index = 52 * block + m - 1 - delay
+                return levels[index] if 0 <= index < oldest else None
+
+            powers, terms, _ = table_at(s, block - 5)
             groups = []
             for j in range(mm.GROUPS):
-                indices = [52 * block + 4 * j + q - delay for q in range(4)]
-                groups.append(0 if min(indices) < 0 else sum(levels[i] for i in indices) >> 1)
+                symbols = [tap(4 * j + q + 1) for q in range(4)]
+                groups.append(0 if None in symbols else sum(symbols) >> 1)
             sums = [sum(groups[k] * terms[j - k] for k in range(j + 1)) for j in range(mm.GROUPS)]
             value[s][block] = sums[12]
-            loop = ((powers[26] * state[s].get(block - 2, 0)) >> 12) + \
-                   ((powers[13] * value[s].get(block - 2, 0)) >> 12)
-            state[s][block] = mm.sat(loop + value[s].get(block - 1, 0), 16)
-            powers3, _ = table_at(block - 3)
+            product = loop(powers[26], state[s].get(block - 2, 0), powers[13], value[s].get(block - 2, 0))
+            state[s][block] = mm.sat(product + value[s].get(block - 1, 0), 16)
+            powers3, _, _ = table_at(s, block - 3)
+            values = [((powers3[j + 1] * state[s][block]) >> 12) + sums[j] for j in range(mm.GROUPS)]
             for j in range(mm.GROUPS):
-                totals[j] += ((powers3[j + 1] * state[s][block]) >> 12) + sums[j]
+                totals[j] += values[j]
+            regressors.append((values, state[s][block], tap))
         correction = [mm.sat((total + 32) >> 6, 10) for total in totals]
         out = []
+        errors = []
         for k in range(mm.SYMBOLS):
             v, d = mm.slice_sample(block_samples[k], correction[k >> 2])
             levels[52 * block + k] = d
+            errors.append(v - 32 * d < 0)
             out.append(mm.sat(v, 8))
         outputs.append(out)
-    return outputs
+        if adapt is not None:
+            period_log2, control, step_after = adapt
+            for s, (values, block_state, tap) in enumerate(regressors):
+                gain = table_at(s, block + 1)[2]
+                parts = plain_contribution(errors, gain, values, block_state, tap)
+                counts[s] = tuple(mm.sat(c + p, 16) for c, p in zip(counts[s], parts))
+                if (block + 1) % (1 << period_log2) == 0:
+                    edge = block + step_after
+                    stepped = plain_step(changes[s][-1][1], counts[s], control, settings[s][0])
+                    changes[s].append((edge, stepped))
+                    counts[s] = (0, 0, 0)
+        parameters.append([standing(s, block + 1) for s in range(len(settings))])
+    return outputs, parameters
 
 
-def check_stage_timing(switch):
-    setups = [
-        ([(468, 0.9, 1.5), (1000, 0.95, -1.2), (1700, 0.9, 0.8), (2600, 0.9, -0.7)],
-         [(468, 3700, 97), (1001, 3891, -77), (1703, 3650, 51), (2602, 3700, -45)]),
-        ([(469, 0.93, -1.8), (777, 0.97, 1.4), (2100, 0.9, 0.6), (3190, 0.9, 0.5)],
-         [(469, 3800, -115), (779, 4064, 89), (2101, 3700, 39), (3199, 3600, 31)]),
-    ]
+STAGE_SETUPS = [
+    ([(468, 0.9, 1.5), (1000, 0.95, -1.2), (1700, 0.9, 0.8), (2600, 0.9, -0.7)],
+     [(468, 3700, 97), (1001, 3891, -77), (1703, 3650, 51), (2602, 3700, -45)]),
+    ([(469, 0.93, -1.8), (777, 0.97, 1.4), (2100, 0.9, 0.6), (3190, 0.9, 0.5)],
+     [(469, 3800, -115), (779, 4064, 89), (2101, 3700, 39), (3199, 3600, 31)]),
+]
+
+
+def run_settings(samples, settings, lane_control=None, control=0x101):
+    lane = mm.Lane(len(settings))
+    for s, (delay, decay, gain) in enumerate(settings):
+        base = mm.SEC_BASE + mm.SEC_STRIDE * s
+        assert lane.write(base + mm.SEC_DELAY, delay)
+        assert lane.write(base + mm.SEC_DECAY, decay)
+        assert lane.write(base + mm.SEC_GAIN, gain & 0xFFFFFFFF)
+        assert lane.write(base + mm.SEC_CTRL, control)
+    if lane_control is not None:
+        assert lane.write(mm.LANE_CTRL, lane_control)
+    outputs = []
+    parameters = []
+    for block in samples:
+        outputs.append(lane.step(block))
+        parameters.append([(s.gain, s.decay, s.delay) for s in lane.sections])
+    return outputs, parameters
+
+
+def check_stage_timing(latency, loop):
     blocks = 160
-    for seed, (tails, settings) in enumerate(setups):
+    for seed, (tails, settings) in enumerate(STAGE_SETUPS):
         samples = channel(9000 + seed, blocks, [(d, g, a) for d, a, g in tails])
-        lane = mm.Lane(4)
-        for s, (delay, decay, gain) in enumerate(settings):
-            base = mm.SEC_BASE + mm.SEC_STRIDE * s
-            assert lane.write(base + mm.SEC_DELAY, delay)
-            assert lane.write(base + mm.SEC_DECAY, decay)
-            assert lane.write(base + mm.SEC_GAIN, gain & 0xFFFFFFFF)
-            assert lane.write(base + mm.SEC_CTRL, 0x101)
-        model = [lane.step(block) for block in samples]
-        plain = plain_lane(samples, settings, switch)
+        model, _ = run_settings(samples, settings)
+        plain, _ = plain_lane(samples, settings, latency, loop)
         for block in range(blocks):
             assert model[block] == plain[block], f"block {block} differs from the plain form"
-    return f"{len(setups)} lanes x {blocks} blocks bit-exact"
+    return f"{len(STAGE_SETUPS)} lanes x {blocks} blocks bit-exact"
+
+
+ADAPT_SETUPS = [
+    # delay written 2 UI late, gain 15% low, decay a little high
+    ([(900, 0.92, -2.0), (1500, 0.9, 1.2), (2300, 0.85, -0.8), (3000, 0.8, 0.4)],
+     [(902, 3800, -109), (1499, 3650, 89), (2302, 3450, -45), (3003, 3300, 23)]),
+    # delays at both ends of the range
+    ([(470, 0.95, 1.5), (1200, 0.93, -1.0), (2000, 0.9, 0.6), (3200, 0.9, -0.5)],
+     [(468, 3860, 83), (1202, 3850, -71), (1998, 3640, 41), (3200, 3720, -29)]),
+]
+
+
+def check_adaptation_timing(step_after, latency):
+    period_log2 = 7
+    blocks = 5 * (1 << period_log2) + 8
+    steps = 0
+    for seed, (tails, settings) in enumerate(ADAPT_SETUPS):
+        samples = channel(9050 + seed, blocks, [(d, g, a) for d, a, g in tails])
+        model, model_parameters = run_settings(samples, settings, 0x100 | period_log2)
+        plain, plain_parameters = plain_lane(samples, settings, latency, one_floor,
+                                             (period_log2, 0x101, step_after))
+        for block in range(blocks):
+            assert model_parameters[block] == [tuple(p) for p in plain_parameters[block]], \
+                f"parameters after advance {block}: {model_parameters[block]}, " \
+                f"plain form {plain_parameters[block]}"
+            assert model[block] == plain[block], f"block {block} differs from the plain form"
+        steps += sum(a != b for row, next_row in zip(model_parameters, model_parameters[1:])
+                     for a, b in zip(row, next_row))
+    assert steps >= 10, f"only {steps} steps changed a parameter"
+    return f"{len(ADAPT_SETUPS)} lanes x {blocks} blocks bit-exact, {steps} parameter steps"
 
 
 # WINDOW COVERAGE
@@ -192,16 +313,72 @@ def check_window(anchor_rule, track_range):
     return "all 52 residues, anchors 9 to 61, both limits"
 
 
+# ADAPTATION SWITCHED OFF WITH A STEP PENDING
+
+class KeepPendingSection(mm.Section):
+    """A clear that leaves the pending step and the final counts."""
+
+    def clear_adaptation(self):
+        pending = getattr(self, "step_pending", False)
+        final = (getattr(self, "final_gain", 0), getattr(self, "final_decay", 0),
+                 getattr(self, "final_delay", 0))
+        super().clear_adaptation()
+        self.step_pending = pending
+        self.final_gain, self.final_decay, self.final_delay = final
+
+
+def parameter_changes(section_type, switches, blocks=270):
+    """Advances after which section 0's parameters differ from those before.
+    switches maps a block to the LANE_CTRL and SEC_CTRL words written before
+    its advance."""
+    tails = [(900, -2.0, 0.92), (1500, 1.2, 0.9), (2300, -0.8, 0.85), (3000, 0.4, 0.8)]
+    samples = channel(9150, blocks, tails)
+    lane = mm.Lane(4, section_type=section_type)
+    lane.write(mm.SEC_BASE + mm.SEC_DELAY, 902)
+    lane.write(mm.SEC_BASE + mm.SEC_DECAY, 3700)
+    lane.write(mm.SEC_BASE + mm.SEC_GAIN, 1)
+    lane.write(mm.SEC_BASE + mm.SEC_CTRL, 0x401)
+    lane.write(mm.LANE_CTRL, 0x107)
+    section = lane.sections[0]
+    changed = []
+    for block, block_samples in enumerate(samples):
+        if block in switches:
+            lane_control, section_control = switches[block]
+            lane.write(mm.LANE_CTRL, lane_control)
+            lane.write(mm.SEC_BASE + mm.SEC_CTRL, section_control)
+        before = (section.gain, section.decay, section.delay)
+        lane.step(block_samples)
+        if (section.gain, section.decay, section.delay) != before:
+            changed.append(block)
+    return changed
+
+
+def check_adaptation_clear(section_type):
+    """Period 128: block 127 ends it, its step is pending after advance 130
+    and taken at advance 131. Adaptation or the section switched off for
+    the advance of the step loses it, and the next step is at advance 259."""
+    on, off = (0x107, 0x401), (0x007, 0x401)
+    disabled = (0x107, 0x400)
+    assert parameter_changes(section_type, {}) == [131, 259], "steps with adaptation on throughout"
+    for name, switches in (
+            ("adaptation off for the step", {131: off, 132: on}),
+            ("section disabled for the step", {131: disabled, 132: on}),
+            ("adaptation off for the count", {130: off, 131: on})):
+        changed = parameter_changes(section_type, switches)
+        assert changed == [259], f"{name}: parameters changed after advances {changed}"
+    changed = parameter_changes(section_type, {132: off, 133: on})
+    assert changed == [131, 259], f"switched off after the step: changes after {changed}"
+    return "pending step lost when switched off, next step at advance 259"
+
+
 # NEGATIVE REFLECTION FROM THE RESET GAIN
 
 class UnsignedGainSection(mm.Section):
     """The regressor before finding O4: sign(e) sign(t) without sign(g)."""
 
-    def count(self, errors_negative, table_gain):
-        gain_before = self.count_gain
-        super().count(errors_negative, table_gain)
-        if table_gain < 0:
-            self.count_gain = mm.sat(2 * gain_before - self.count_gain, 16)
+    def contribution(self, errors_negative, table_gain, values, state, taps):
+        gain, decay, delay = super().contribution(errors_negative, table_gain, values, state, taps)
+        return (-gain if table_gain < 0 else gain), decay, delay
 
 
 def check_negative_reflection(section_type):
@@ -411,8 +588,18 @@ CHECKS = [
      [("tracking +-48", (mm.anchor, 48)), ("anchor floor(D_w / 52) - 1", (bad_anchor, 25))]),
     ("look-ahead against group-serial", check_lookahead, (mm.Table.build,),
      [("P_26 replaced by P_25", (wrong_loop_table,))]),
-    ("stage timing against plain form", check_stage_timing, (mm.POWERS_STEPS,),
-     [("table active one advance late", (mm.POWERS_STEPS + 1,))]),
+    ("stage timing against plain form", check_stage_timing, (mm.POWERS_LATENCY, one_floor),
+     [("table active one advance late", (mm.POWERS_LATENCY + 1, one_floor)),
+      ("table active at step 39 without a capture advance", (mm.POWERS_STEPS, one_floor)),
+      ("loop products floored separately", (mm.POWERS_LATENCY, two_floors))]),
+    ("adaptation timing against plain form", check_adaptation_timing,
+     (mm.ADAPT_STAGES, mm.POWERS_LATENCY),
+     [("step one advance early", (mm.ADAPT_STAGES - 1, mm.POWERS_LATENCY)),
+      ("step at the advance after the period", (1, mm.POWERS_LATENCY)),
+      ("step one advance late", (mm.ADAPT_STAGES + 1, mm.POWERS_LATENCY)),
+      ("table active one advance early", (mm.ADAPT_STAGES, mm.POWERS_LATENCY - 1))]),
+    ("adaptation switched off with a step pending", check_adaptation_clear, (mm.Section,),
+     [("clear keeps the pending step", (KeepPendingSection,))]),
     ("negative reflection from reset gain", check_negative_reflection, (mm.Section,),
      [("gain regressor without sign(g)", (UnsignedGainSection,))]),
     ("unwritten history", check_unwritten, (mm.Lane,),
