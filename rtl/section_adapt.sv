@@ -35,7 +35,6 @@ module section_adapt
   localparam int DELAY_TAPS = 3;
   localparam int EARLY_WEIGHT = 8;
   localparam int WEIGHT_WIDTH = 5;
-  localparam int CONTRIBUTION_WIDTH = 9;
   localparam int DELAY_BITS = GROUPS * DELAY_TAPS;
 
   logic on;
@@ -93,12 +92,17 @@ module section_adapt
   // The regressors of block B and sign(g) of the table active at the copy
   // advance are all local, so the copy takes them already combined: the
   // tail sign with the gain sign for each group, the state sign, and for
-  // each group the weighted tap sum sign(g) (sign(d_late) + sign(d_centre)
-  // + 8 sign(d_early)) over the present taps, from -10 to 10.
+  // each group the delay term -sign(e) W for either error sign, where W is
+  // sign(g) (sign(d_late) + sign(d_centre) + 8 sign(d_early)) over the
+  // present taps, from -10 to 10. Both terms are kept with a bias of 16,
+  // so the error only selects between two unsigned values.
+  localparam int TERM_BIAS = 16;
+
   logic block_alive;
   logic [GROUPS-1:0] tail_gain_negative;
   logic block_state_negative;
-  logic [GROUPS-1:0][WEIGHT_WIDTH-1:0] tap_weight;
+  logic [GROUPS-1:0][WEIGHT_WIDTH-1:0] term_error_negative;
+  logic [GROUPS-1:0][WEIGHT_WIDTH-1:0] term_error_positive;
 
   assign block_alive = alive[TAP_STAGES-1];
   assign tail_gain_negative = (value_carried[VALUE_STAGES-1] & {GROUPS{block_alive}}) ^ {GROUPS{gain_negative}};
@@ -110,12 +114,15 @@ module section_adapt
     logic signed [WEIGHT_WIDTH-1:0] near_late;
     logic signed [WEIGHT_WIDTH-1:0] near_centre;
     logic signed [WEIGHT_WIDTH-1:0] early;
+    logic signed [WEIGHT_WIDTH-1:0] weight;
     assign present = tap_present[TAP_STAGES-1][DELAY_TAPS*j+:DELAY_TAPS] & {DELAY_TAPS{block_alive}};
     assign negative = ~tap_positive[TAP_STAGES-1][DELAY_TAPS*j+:DELAY_TAPS] ^ {DELAY_TAPS{gain_negative}};
     assign near_late = !present[0] ? '0 : negative[0] ? -WEIGHT_WIDTH'(1) : WEIGHT_WIDTH'(1);
     assign near_centre = !present[1] ? '0 : negative[1] ? -WEIGHT_WIDTH'(1) : WEIGHT_WIDTH'(1);
     assign early = !present[2] ? '0 : negative[2] ? -WEIGHT_WIDTH'(EARLY_WEIGHT) : WEIGHT_WIDTH'(EARLY_WEIGHT);
-    assign tap_weight[j] = near_late + near_centre + early;
+    assign weight = near_late + near_centre + early;
+    assign term_error_negative[j] = WEIGHT_WIDTH'(TERM_BIAS) + weight;
+    assign term_error_positive[j] = WEIGHT_WIDTH'(TERM_BIAS) - weight;
   end
 
   // COPY, B + 1
@@ -126,7 +133,8 @@ module section_adapt
   logic [SYMBOLS-1:0] copy_error;
   logic [GROUPS-1:0] copy_tail_gain_negative;
   logic copy_state_negative;
-  logic [GROUPS-1:0][WEIGHT_WIDTH-1:0] copy_weight;
+  logic [GROUPS-1:0][WEIGHT_WIDTH-1:0] copy_term_error_negative;
+  logic [GROUPS-1:0][WEIGHT_WIDTH-1:0] copy_term_error_positive;
 
   always_ff @(posedge block_clock) begin
     if (!on) begin
@@ -142,101 +150,82 @@ module section_adapt
     copy_error <= error_negative;
     copy_tail_gain_negative <= tail_gain_negative;
     copy_state_negative <= block_state_negative;
-    copy_weight <= tap_weight;
+    copy_term_error_negative <= term_error_negative;
+    copy_term_error_positive <= term_error_positive;
   end
 
   // CONTRIBUTIONS
-  logic signed [CONTRIBUTION_WIDTH-1:0] gain_term;
-  logic signed [CONTRIBUTION_WIDTH-1:0] decay_term;
-  logic signed [CONTRIBUTION_WIDTH-1:0] delay_term;
+  // Each contribution is kept in carry-save form, two rows whose sum modulo
+  // 2^17 is the contribution, and the count stage adds both rows. Every
+  // contribution is 13 group rows plus a constant: the gain and decay add
+  // 2 x (symbols whose product is +1) - 52, the delay adds the biased group
+  // terms less 13 x 16.
+  localparam int ROW_WIDTH = COUNT_WIDTH + 1;
+  localparam int ROWS = GROUPS + 1;
+  localparam int LEVELS = 6;
+  localparam int LEVEL_ROWS [LEVELS+1] = '{14, 10, 7, 5, 4, 3, 2};
 
-  // Number of ones in a 64-bit word, added as a balanced tree so that the
-  // depth grows with the logarithm of the width.
-  function automatic logic [6:0] ones(input logic [63:0] bits);
-    logic [1:0] pairs [32];
-    logic [2:0] fours [16];
-    logic [3:0] eights [8];
-    logic [4:0] sixteens [4];
-    logic [5:0] halves [2];
-    for (int i = 0; i < 32; i++) begin
-      pairs[i] = 2'(bits[2*i]) + 2'(bits[2*i+1]);
+  typedef logic [ROW_WIDTH-1:0] row;
+  typedef row [ROWS-1:0] rows;
+  typedef row [1:0] row_pair;
+
+  // Rows reduced three to two by full adders, level by level.
+  function automatic row_pair carry_save(input rows terms);
+    rows current;
+    rows next;
+    row_pair result;
+    current = terms;
+    for (int level = 0; level < LEVELS; level++) begin
+      next = '0;
+      for (int i = 0; i < LEVEL_ROWS[level] / 3; i++) begin
+        next[2*i] = current[3*i] ^ current[3*i+1] ^ current[3*i+2];
+        next[2*i+1] = ((current[3*i] & current[3*i+1]) | (current[3*i] & current[3*i+2])
+          | (current[3*i+1] & current[3*i+2])) << 1;
+      end
+      for (int i = 3 * (LEVEL_ROWS[level] / 3); i < LEVEL_ROWS[level]; i++) begin
+        next[i - LEVEL_ROWS[level] / 3] = current[i];
+      end
+      current = next;
     end
-    for (int i = 0; i < 16; i++) begin
-      fours[i] = 3'(pairs[2*i]) + 3'(pairs[2*i+1]);
-    end
-    for (int i = 0; i < 8; i++) begin
-      eights[i] = 4'(fours[2*i]) + 4'(fours[2*i+1]);
-    end
-    for (int i = 0; i < 4; i++) begin
-      sixteens[i] = 5'(eights[2*i]) + 5'(eights[2*i+1]);
-    end
-    for (int i = 0; i < 2; i++) begin
-      halves[i] = 6'(sixteens[2*i]) + 6'(sixteens[2*i+1]);
-    end
-    return 7'(halves[0]) + 7'(halves[1]);
+    result[0] = current[0];
+    result[1] = current[1];
+    return result;
   endfunction
 
-  // GAIN AND DECAY CONTRIBUTIONS
-  // Each is 52 - 2 x (symbols whose product is -1).
-  logic [SYMBOLS-1:0] gain_product_negative;
-  logic [6:0] gain_minus;
-  logic [6:0] errors;
-
-  for (genvar k = 0; k < SYMBOLS; k++) begin : g_symbol
-    assign gain_product_negative[k] = copy_error[k] ^ copy_tail_gain_negative[k/4];
-  end
-
-  assign gain_minus = ones(64'(gain_product_negative));
-  assign errors = ones(64'(copy_error));
-  assign gain_term = CONTRIBUTION_WIDTH'(SYMBOLS) - CONTRIBUTION_WIDTH'({gain_minus, 1'b0});
-
-  always_comb begin
-    if (copy_state_negative) begin
-      decay_term = CONTRIBUTION_WIDTH'({errors, 1'b0}) - CONTRIBUTION_WIDTH'(SYMBOLS);
-    end else begin
-      decay_term = CONTRIBUTION_WIDTH'(SYMBOLS) - CONTRIBUTION_WIDTH'({errors, 1'b0});
-    end
-  end
-
-  // DELAY CONTRIBUTION
-  // Minus sign(e) times the weighted tap sum of each group, for the error
-  // of the group's last symbol. A negation is the inverted sum plus one, and
-  // the ones are counted with the errors that are not negative.
-  logic [15:0][CONTRIBUTION_WIDTH-1:0] delay_part;
-  logic [GROUPS-1:0] error_positive;
-
-  always_comb begin
-    delay_part = '0;
+  // Twice the symbols of each group whose product of signs is +1.
+  function automatic row_pair product_count(input logic [SYMBOLS-1:0] error, input logic [GROUPS-1:0] other);
+    rows terms;
+    terms[0] = -ROW_WIDTH'(SYMBOLS);
     for (int j = 0; j < GROUPS; j++) begin
-      error_positive[j] = !copy_error[4*j+3];
-      delay_part[j] = CONTRIBUTION_WIDTH'($signed(copy_weight[j] ^ {WEIGHT_WIDTH{error_positive[j]}}));
+      logic [3:0] agree;
+      agree = ~(error[4*j+:4] ^ {4{other[j]}});
+      terms[j+1] = ROW_WIDTH'({3'(agree[0]) + 3'(agree[1]) + 3'(agree[2]) + 3'(agree[3]), 1'b0});
     end
-    delay_part[GROUPS] = CONTRIBUTION_WIDTH'(ones(64'(error_positive)));
-  end
+    return carry_save(terms);
+  endfunction
 
-  // The 14 parts are added as a balanced tree.
+  row_pair gain_term;
+  row_pair decay_term;
+  row_pair delay_term;
+
+  assign gain_term = product_count(copy_error, copy_tail_gain_negative);
+  assign decay_term = product_count(copy_error, {GROUPS{copy_state_negative}});
+
   always_comb begin
-    logic [CONTRIBUTION_WIDTH-1:0] pairs [8];
-    logic [CONTRIBUTION_WIDTH-1:0] fours [4];
-    logic [CONTRIBUTION_WIDTH-1:0] halves [2];
-    for (int i = 0; i < 8; i++) begin
-      pairs[i] = delay_part[2*i] + delay_part[2*i+1];
+    rows terms;
+    terms[0] = -ROW_WIDTH'(GROUPS * TERM_BIAS);
+    for (int j = 0; j < GROUPS; j++) begin
+      terms[j+1] = ROW_WIDTH'(copy_error[4*j+3] ? copy_term_error_negative[j] : copy_term_error_positive[j]);
     end
-    for (int i = 0; i < 4; i++) begin
-      fours[i] = pairs[2*i] + pairs[2*i+1];
-    end
-    for (int i = 0; i < 2; i++) begin
-      halves[i] = fours[2*i] + fours[2*i+1];
-    end
-    delay_term = halves[0] + halves[1];
+    delay_term = carry_save(terms);
   end
 
   // CONTRIBUTION, B + 2
   // An invalid copy contributes zero and never ends a period.
   logic contribution_last;
-  logic signed [CONTRIBUTION_WIDTH-1:0] gain_contribution;
-  logic signed [CONTRIBUTION_WIDTH-1:0] decay_contribution;
-  logic signed [CONTRIBUTION_WIDTH-1:0] delay_contribution;
+  row_pair gain_contribution;
+  row_pair decay_contribution;
+  row_pair delay_contribution;
 
   always_ff @(posedge block_clock) begin
     if (!on || !copy_valid) begin
@@ -254,66 +243,41 @@ module section_adapt
 
   // COUNT, B + 3
   // The last block of a period closes the final counts and the counts
-  // restart at zero with the next block. Only the sign of a final count is
-  // used, and saturation keeps sign and zero, so the directions are kept
-  // from the sums before saturation.
-  localparam int LOW_WIDTH = CONTRIBUTION_WIDTH;
-  localparam int HIGH_WIDTH = COUNT_WIDTH - LOW_WIDTH;
-  localparam logic signed [HIGH_WIDTH-1:0] HIGH_MAX = {1'b0, {(HIGH_WIDTH - 1){1'b1}}};
-  localparam logic signed [HIGH_WIDTH-1:0] HIGH_MIN = {1'b1, {(HIGH_WIDTH - 1){1'b0}}};
-
+  // restart at zero with the next block. The count and both rows are
+  // added in 17 bits, which hold every sum exactly. Only the sign of a
+  // final count is used, and saturation keeps sign and zero, so the
+  // directions are kept from the sums before saturation.
   typedef struct packed {
     logic positive;
     logic negative;
     logic [COUNT_WIDTH-1:0] count;
   } accumulation;
 
-  // The low bits add the contribution. The high bits of the count, one up
-  // and one down are formed from the register alone and selected by the
-  // carry of the low bits and the sign of the contribution, so the adder
-  // is only as long as the contribution.
-  function automatic accumulation accumulated(
-    input logic [COUNT_WIDTH-1:0] count,
-    input logic [CONTRIBUTION_WIDTH-1:0] contribution
-  );
-    logic [LOW_WIDTH:0] low;
-    logic signed [HIGH_WIDTH-1:0] high;
-    logic raise;
-    logic lower;
-    logic [HIGH_WIDTH-1:0] high_next;
-    logic high_zero;
-    logic overflow;
-    logic underflow;
+  // A sum of two rows is zero when every bit of their exclusive OR equals
+  // the carry that the bits below would produce, so no carry chain is needed.
+  function automatic logic zero_sum(input row a, input row b);
+    row carries;
+    carries = (a | b) << 1;
+    return (a ^ b) == carries;
+  endfunction
+
+  function automatic accumulation accumulated(input logic [COUNT_WIDTH-1:0] count, input row_pair contribution);
+    row wide;
+    row sum;
+    row carry;
+    row total;
     accumulation result;
-    low = {1'b0, count[LOW_WIDTH-1:0]} + {1'b0, contribution};
-    high = count[COUNT_WIDTH-1:LOW_WIDTH];
-    raise = low[LOW_WIDTH] && !contribution[CONTRIBUTION_WIDTH-1];
-    lower = !low[LOW_WIDTH] && contribution[CONTRIBUTION_WIDTH-1];
-    if (raise) begin
-      high_next = high + 1'b1;
-      high_zero = high == '1;
-      overflow = high == HIGH_MAX;
-      underflow = 1'b0;
-    end else if (lower) begin
-      high_next = high - 1'b1;
-      high_zero = high == HIGH_WIDTH'(1);
-      overflow = 1'b0;
-      underflow = high == HIGH_MIN;
+    wide = ROW_WIDTH'($signed(count));
+    sum = wide ^ contribution[0] ^ contribution[1];
+    carry = ((wide & contribution[0]) | (wide & contribution[1]) | (contribution[0] & contribution[1])) << 1;
+    total = sum + carry;
+    if (total[COUNT_WIDTH] != total[COUNT_WIDTH-1]) begin
+      result.count = {total[COUNT_WIDTH], {(COUNT_WIDTH - 1){!total[COUNT_WIDTH]}}};
     end else begin
-      high_next = high;
-      high_zero = high == '0;
-      overflow = 1'b0;
-      underflow = 1'b0;
+      result.count = total[COUNT_WIDTH-1:0];
     end
-    if (overflow) begin
-      result.count = {1'b0, {(COUNT_WIDTH - 1){1'b1}}};
-    end else if (underflow) begin
-      result.count = {1'b1, {(COUNT_WIDTH - 1){1'b0}}};
-    end else begin
-      result.count = {high_next, low[LOW_WIDTH-1:0]};
-    end
-    result.negative = result.count[COUNT_WIDTH-1];
-    result.positive = !result.count[COUNT_WIDTH-1] && !(high_zero && low[LOW_WIDTH-1:0] == '0);
+    result.negative = total[COUNT_WIDTH];
+    result.positive = !total[COUNT_WIDTH] && !zero_sum(sum, carry);
     return result;
   endfunction
 

@@ -75,9 +75,17 @@ module section_sums
     logic complete;
     assign code_sum = 4'(tap_code[2*(4*k+1)+:2]) + 4'(tap_code[2*(4*k+2)+:2])
       + 4'(tap_code[2*(4*k+3)+:2]) + 4'(tap_code[2*(4*k+4)+:2]);
-    assign complete = live && (&tap_written[4*k+1+:4]);
+    assign complete = &tap_written[4*k+1+:4];
     assign magnitude[k] = complete ? decode_magnitude(code_sum) : '0;
     assign negative[k] = complete && code_sum < 4'd6;
+  end
+
+  // A disabled section does not clear the first half. The second half
+  // clears instead when the section was disabled at the previous advance.
+  logic kept_live;
+
+  always_ff @(posedge block_clock) begin
+    kept_live <= live;
   end
 
   // MULTIPLES OF THE TABLE
@@ -191,7 +199,7 @@ module section_sums
     end
 
     always_ff @(posedge block_clock) begin
-      kept_total <= live ? total : '0;
+      kept_total <= live && kept_live ? total : '0;
     end
 
     assign sum[j] = kept_total;
