@@ -47,7 +47,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 10.0,
       "target_ns": 10.0
     }
   ],
@@ -83,7 +83,9 @@
       "+test=adapt",
       "+test=correlator",
       "+test=correlator_change",
-      "+test=history"
+      "+test=history",
+      "+test=saturation",
+      "+test=scan +case=restart"
     ],
     "timescale": "1ns/1ps"
   },

@@ -67,7 +67,9 @@
       "+test=adapt",
       "+test=correlator",
       "+test=correlator_change",
-      "+test=history"
+      "+test=history",
+      "+test=saturation",
+      "+test=scan +case=restart"
     ],
     "timescale": "1ns/1ps"
   },

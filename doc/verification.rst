@@ -19,8 +19,15 @@ interface note.
 - ``hclk`` runs at 4.0 ns from a first edge at 1.37 ns. The ratio to ``clk``
   is not an integer, so the phase between the two clocks drifts through all
   values within a few hclk cycles.
-- ``scan_clk`` is not toggled. ``test_mode``, ``scan_en`` and ``scan_in`` are
-  held at zero.
+- ``scan_clk`` is not toggled and ``test_mode`` is held at zero, except in the
+  test-mode run ``scan``. ``scan_en`` and ``scan_in`` are always held at zero.
+- In the ``scan`` run ``test_mode`` is 1 from the start, ``scan_clk`` runs at
+  10 ns and the ``clk`` and ``hclk`` pins are held low. The bench's own core
+  and bus processes run on the same edges as ``scan_clk``, so every other part
+  of the bench works unchanged. A clean core reset in this run lasts 100 ns,
+  ten ``scan_clk`` cycles. The 20 ns minimum covers three hclk periods and the
+  reset tree at the functional clocks, and in test mode the same margin takes
+  ten cycles of the one clock.
 
 An AHB-Lite master issues queued transfers back to back: single transfers,
 pipelined sequences, INCR and INCR4 bursts with SEQ and BUSY beats, and IDLE
@@ -74,6 +81,17 @@ but a block shown after a dropped one fails. From e + 6 until 10 edges after
 ``rst_n`` rises, ``out_valid`` must stay low. The bench sends no block in that
 last stretch.
 
+Release check. The ``registers`` and ``scan`` runs also check the exact edge at
+which the lanes leave reset. Let r1 be the first clk edge after ``rst_n``
+rises in the middle of a cycle. The lanes leave reset on r6, so the first
+block that a lane takes is the one it samples at r7, in the cycle after the
+release. The bench sends a block to every lane in every cycle from r1 on,
+requires ``out_valid`` low for the blocks sampled up to r6 and every later
+block bit-exact, and then reads ``LANE_STATUS`` of every lane. In test mode
+the reset synchronizer is bypassed, so the release moves two edges earlier,
+to r4. The first core-side access after ``STATUS[0]`` rises is checked while
+these blocks run.
+
 Runs
 ----
 
@@ -105,8 +123,10 @@ Runs
        the chains. Limiter results: delay clipped to 468 to 3,200 in both
        ``SEC_DELAY`` and ``SEC_DELAY_WRITTEN``, gain saturated to +-511 with
        bit 0 set, decay projected to [a_lo, a_hi], ``DECAY_MAX`` clipped to
-       4,064. Decay projection at the next valid block for frozen and unfrozen
-       sections after a bound is lowered. A 200 ns core reset: ``STATUS[0]``
+       4,064. ``SEC_CTRL`` of every section of every lane written twice with
+       distinct enable, freeze and step fields and read back. Decay projection
+       at the next valid block for frozen and unfrozen sections after a bound
+       is lowered. The release check above. A 200 ns core reset: ``STATUS[0]``
        falls, lane and correlator accesses end with ERROR and no effect, top
        registers keep working, and the first core-side access after
        ``STATUS[0]`` rises returns the reset value. Then the case's setup,
@@ -164,6 +184,26 @@ Runs
        straddle the first written block, bit-exact. Traffic pauses after 10
        blocks to check the fill counter, a clean core reset clears it, and
        the second segment pauses after 20 blocks to check it again.
+   * - saturation
+     - ``+test=saturation``
+     - Clean lanes with two sections each at one delay and zero decay, so
+       their correction is pure error and every gain count moves one way:
+       +32,767 for the negative gains of the even lanes and -32,768 for the
+       positive gains of the odd lanes, both reached within the 2^10-block
+       period. The step at block 1,027 and the new tables, bit-exact. The
+       third section of each lane is disabled and must add exactly zero.
+   * - scan
+     - ``+test=scan +case=restart``
+     - Test mode with ``scan_en`` low, the design on ``scan_clk`` alone. AHB
+       transfers to every kind of target, then the ``restart`` vectors: 128
+       blocks, a clean core reset with no block in flight, and 144 blocks on
+       one section per lane at D = 3,150 with its reset gain and decay. After
+       the reset every window word is unwritten until block 61, and the
+       vectors set the error signs of the last symbol of each group so that
+       the first delay count is exactly zero. An early/late product taken from
+       history before the reset makes it nonzero and moves ``SEC_DELAY``,
+       which the final reads check. Then the release check without the
+       synchronizer.
 
 Design review findings
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -205,9 +245,11 @@ Design review findings
      - correlator_change
      - Lane change mid-window, counters of the new window.
    * - L5
-     - reset_core, history
+     - reset_core, history, scan
      - 64 blocks after a mid-traffic core reset bit-exact, fill counter zero
-       after the reset.
+       after the reset. A reset with no block in flight must still clear the
+       window flags of every stream, which the zero delay count of the
+       ``restart`` vectors shows.
    * - B1, B2, B3
      - none
      - Budget findings. The synthesis, timing and utilization records cover
@@ -244,14 +286,20 @@ Second review cases
 Not covered
 -----------
 
-- Shift mode. The bench never toggles ``scan_clk`` and keeps ``test_mode`` and
-  ``scan_en`` low, so the clock muxes, the reset synchronizer bypass and the
-  chains are left to the scan insertion checks.
+- Shift mode. The bench keeps ``scan_en`` low. The RTL has no scan chains, and
+  the plan gives no result for registers clocked in shift mode, so the test
+  input of every clock gate and the chains are left to the scan insertion
+  checks. The ``scan`` run covers the clock muxes and the synchronizer bypass
+  with ``scan_en`` low.
 - ``STATUS[1]`` set. One master cannot read ``STATUS`` while its own core-side
   access holds the bus, so we only check that the bit is clear with the
   bridge idle.
-- The first block in the cycle after the core reset releases. Runs send no
-  block until 10 cycles after ``rst_n`` rises.
+- A mid-traffic ``rst_n`` followed by a block in the cycle after the release.
+  The release check starts from a reset with no traffic, and the other reset
+  runs send no block until 10 cycles after ``rst_n`` rises.
+- A section disabled and enabled again while its history is written. Only
+  the delay count of the first blocks after the enable would show a fault
+  there, and the bench has no pause with two writes to set it up.
 - Requests that meet on a given clk cycle: a write and an adaptation step of
   the same parameter, a read in the cycle of a step, a ``SEC_DELAY`` write
   between the read and the slice of a block, a counter read in the cycle of a
@@ -261,7 +309,7 @@ Not covered
   clear 70 blocks after the last change of the table's parameters.
 - Arithmetic corners beyond the vectors, such as a saturated section state.
   These rest on the model's self-test and its agreement with the RTL on the
-  vectors.
+  vectors. Saturated adaptation counts are covered by ``saturation``.
 
 Simulation time
 ---------------
@@ -281,23 +329,23 @@ other load of the machine.
    * - workload
      - 12,127
      - 11.9 us
-     - 1.7 s
+     - 1.9 s
    * - gaps
      - 12,830
      - 12.6 us
-     - 1.8 s
+     - 1.9 s
    * - registers
-     - 21,751
-     - 21.3 us
-     - 2.3 s
+     - 27,432
+     - 26.9 us
+     - 2.7 s
    * - reset_core
      - 16,349
      - 16.0 us
-     - 1.8 s
+     - 1.7 s
    * - reset_ahb
      - 15,850
      - 15.5 us
-     - 1.7 s
+     - 1.9 s
    * - reset_both
      - 24,780
      - 24.3 us
@@ -305,11 +353,11 @@ other load of the machine.
    * - adapt
      - 16,345
      - 16.0 us
-     - 2.8 s
+     - 4.5 s
    * - correlator
      - 12,601
      - 12.3 us
-     - 1.4 s
+     - 1.5 s
    * - correlator_change
      - 12,270
      - 12.0 us
@@ -318,12 +366,21 @@ other load of the machine.
      - 16,055
      - 15.7 us
      - 1.7 s
+   * - saturation
+     - 11,138
+     - 10.9 us
+     - 1.7 s
+   * - scan
+     - 7,120
+     - 71.2 us
+     - 0.9 s
    * - total
-     - 160,958
-     - 157.6 us
-     - 19.3 s
+     - 184,897
+     - 245.3 us
+     - 24.8 s
 
-All runs together stay within the specification's 40 s. The model runs at
+All runs together stay within the specification's 40 s. The ``scan`` run
+simulates ten times as long per cycle, since ``scan_clk`` runs at 10 ns. The model runs at
 about 8,300 clk cycles per second.
 
 The seven levels of the realignment shifter are written as whole-vector

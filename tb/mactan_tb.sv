@@ -15,6 +15,7 @@ module mactan_tb;
   localparam real HCLK_PHASE = 1.37;
   localparam real RESET_MIN_NS = 20.0;
   localparam real WATCHDOG_NS = 400000.0;
+  localparam real SCAN_PERIOD = 10.0;
 
   // ADDRESS MAP
   localparam logic [15:0] ID = 16'h0000;
@@ -74,20 +75,26 @@ module mactan_tb;
   wire [31:0] hrdata;
   wire hreadyout;
   wire hresp;
-  logic scan_clk = 1'b0;
   logic test_mode = 1'b0;
   logic scan_en = 1'b0;
   logic [8:0] scan_in = '0;
   wire [8:0] scan_out;
 
+  // In the test-mode run the bench's own clocks follow scan_clk, and the
+  // clk and hclk pins of the design are held low.
+  logic scan_run = 1'b0;
+  wire clk_pin = scan_run ? 1'b0 : clk;
+  wire hclk_pin = scan_run ? 1'b0 : hclk;
+  wire scan_clk = scan_run ? clk : 1'b0;
+
   mactan dut (
-    .clk(clk),
+    .clk(clk_pin),
     .rst_n(rst_n),
     .in_data(in_data),
     .in_valid(in_valid),
     .out_data(out_data),
     .out_valid(out_valid),
-    .hclk(hclk),
+    .hclk(hclk_pin),
     .hresetn(hresetn),
     .hsel(hsel),
     .haddr(haddr),
@@ -116,6 +123,17 @@ module mactan_tb;
   real clk_period = 0.9788;
   logic clocks_started = 1'b0;
   int error_count = 0;
+
+  function automatic real core_period();
+    return scan_run ? SCAN_PERIOD : clk_period;
+  endfunction
+
+  // The 20 ns minimum of rst_n covers three hclk periods and the 6-cycle
+  // reset tree at the functional clocks. In test mode both trees run on
+  // scan_clk, so the same margin takes 10 of its cycles.
+  function automatic real minimum_reset();
+    return scan_run ? 10 * SCAN_PERIOD : RESET_MIN_NS;
+  endfunction
 
   // RANDOM NUMBERS
   // One xorshift state per process keeps every run repeatable for a seed.
@@ -180,7 +198,7 @@ module mactan_tb;
     wait (clocks_started);
     forever begin
       half_periods++;
-      next_edge = half_periods * clk_period / 2.0;
+      next_edge = half_periods * core_period() / 2.0;
       #(next_edge - $realtime);
       clk = ~clk;
     end
@@ -188,6 +206,10 @@ module mactan_tb;
 
   initial begin : bus_clock
     #(HCLK_PHASE);
+    while (scan_run) begin
+      @(clk);
+      hclk = clk;
+    end
     forever begin
       hclk = 1'b1;
       #(HCLK_PERIOD / 2.0);
@@ -877,6 +899,30 @@ module mactan_tb;
     wait_core_ready();
   endtask
 
+  // RELEASE OF THE CORE RESET
+  // rst_n rises in the middle of a clk cycle, and every lane gets a block in
+  // every cycle from the next edge on. The lanes leave reset on one edge, 6
+  // edges after rst_n rises (4 in test mode, which bypasses the two
+  // synchronizer stages). Blocks sampled up to that edge are dropped, and
+  // every later one must come out. Sections are disabled after the reset,
+  // so each output equals its input.
+  task automatic check_release(int blocks);
+    int stages;
+    stages = scan_run ? 4 : 6;
+    ahb_sync();
+    if (drive_enable) stop_on_fault("bench: traffic running before the release check");
+    core_reset_fall();
+    wait_clk(12);
+    #(0.4 * core_period());
+    rst_n = 1'b1;
+    window_end = clk_cycle + longint'(stages) + 4;
+    start_traffic(SOURCE_SELF, 3, 0, blocks, 0, '1);
+    first_core_access(section_address(0, 0, SEC_CTRL), 32'h100);
+    wait_traffic();
+    drive_lanes = '1;
+    check_lane_status(blocks - stages + 1);
+  endtask
+
   // TRAFFIC
   task automatic start_traffic(int source, int segment, int first, int last, int gaps, logic [LANES-1:0] lanes);
     drive_source = source;
@@ -1038,9 +1084,10 @@ module mactan_tb;
   endtask
 
   // RUN: VECTOR CASES
-  // adapt, correlator, correlator_change and history. A case with a resume
-  // block gets a clean core reset between its two segments, with fill counter
-  // checks at pauses, which idle cycles cannot disturb.
+  // adapt, correlator, correlator_change, history, saturation and scan. A
+  // case with a resume block gets a clean core reset between its two
+  // segments, with fill counter checks at pauses, which idle cycles cannot
+  // disturb.
   task automatic send_with_pause(int segment, int first, int last, int pause);
     if (pause > 0 && first + pause < last) begin
       start_traffic(SOURCE_CASE, segment, first, first + pause, 0, '1);
@@ -1071,9 +1118,27 @@ module mactan_tb;
     wait_traffic();
   endtask
 
+  // In the test-mode run the design sees scan_clk alone, so a few transfers
+  // to every kind of target come first.
+  task automatic scan_bus_checks();
+    int id;
+    id = write_word(SCRATCH, 32'h0BAD_F00D);
+    id = read_word(ID, ID_VALUE);
+    id = read_word(SCRATCH, 32'h0BAD_F00D);
+    id = write_word(lane_address(LANES - 1, DECAY_MIN), 32'h123);
+    id = read_word(SCRATCH, 32'h0BAD_F00D);
+    id = read_word(lane_address(LANES - 1, DECAY_MIN), 32'h123);
+    id = read_word(CORR_DELAY, 32'(DELAY_MIN));
+    id = write_word(lane_address(LANES - 1, DECAY_MIN), 32'h0);
+    id = read_masked(STATUS, 32'h1, 32'h1);
+    id = write_word(SCRATCH, 32'h0);
+    ahb_sync();
+  endtask
+
   task automatic run_vector_case();
     int blocks_after;
     start_up();
+    if (scan_run) scan_bus_checks();
     apply_setup();
     if (test_name == "adapt") begin
       read_bounds();
@@ -1090,7 +1155,7 @@ module mactan_tb;
       blocks_after = case_blocks;
     end else begin
       send_with_pause(1, 0, case_resume, 10);
-      core_reset_pulse(RESET_MIN_NS);
+      core_reset_pulse(minimum_reset());
       first_core_access(lane_address(LANES - 1, LANE_STATUS), 32'h0);
       check_lane_status(0);
       apply_setup();
@@ -1104,6 +1169,7 @@ module mactan_tb;
       if (polls_done == 0) fail("no parameter poll completed during the traffic");
     end
     finish_case(blocks_after);
+    if (scan_run) check_release(30);
   endtask
 
   // RUN: RESET_CORE
@@ -1481,6 +1547,15 @@ module mactan_tb;
     ahb_sync();
   endtask
 
+  // Fields of SEC_CTRL number k: freeze bits, gain step 1 to 7 and decay
+  // step 0 to 7 all change from one section to the next, and the two passes
+  // give each field of each section two different values.
+  function automatic logic [31:0] section_control(int pass, int k);
+    int index;
+    index = k + 5 * pass;
+    return {17'h0, 3'(7 - index % 8), 1'b0, 3'(1 + (index + pass) % 7), 4'h0, 3'(index % 8), 1'(pass)};
+  endfunction
+
   task automatic registers_fields();
     int id;
     // read-only registers ignore writes and answer OKAY
@@ -1535,6 +1610,18 @@ module mactan_tb;
       id = write_word(section_address(l, l % NUM_SECTIONS, SEC_GAIN), 32'(21 + 40 * l));
       id = write_word(section_address(l, (l + 1) % NUM_SECTIONS, SEC_DELAY), 32'(500 + 37 * l));
     end
+    // SEC_CTRL of every section, written twice with distinct fields
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int l = 0; l < LANES; l++)
+        for (int s = 0; s < NUM_SECTIONS; s++)
+          id = write_word(section_address(l, s, SEC_CTRL), section_control(pass, l * NUM_SECTIONS + s));
+      for (int l = LANES - 1; l >= 0; l--)
+        for (int s = NUM_SECTIONS - 1; s >= 0; s--)
+          id = read_word(section_address(l, s, SEC_CTRL), section_control(pass, l * NUM_SECTIONS + s));
+    end
+    for (int l = 0; l < LANES; l++)
+      for (int s = 0; s < NUM_SECTIONS; s++)
+        check_write(section_address(l, s, SEC_CTRL), 32'h0, 32'h100);
     for (int l = LANES - 1; l >= 0; l--) begin
       id = read_word(lane_address(l, DECAY_MIN), 32'h300 + 32'(17 * l));
       id = read_word(section_address(l, l % NUM_SECTIONS, SEC_GAIN), 32'(21 + 40 * l));
@@ -1681,6 +1768,7 @@ module mactan_tb;
     registers_fields();
     registers_limiter();
     registers_projection();
+    check_release(40);
     registers_core_reset();
     apply_setup();
     if (case_blocks > 0) begin
@@ -1709,13 +1797,15 @@ module mactan_tb;
     end
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("case=%s", case_name)) case_name = (test_name == "gaps") ? "workload" : test_name;
+    scan_run = (test_name == "scan");
+    test_mode = scan_run;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", clk_period)) clk_period = 0.9788;
     if (clk_period < 0.5 || clk_period > 20.0) stop_on_fault($sformatf("period_ns %f out of range", clk_period));
     random_state[TEST_RANDOM] = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'hBF58_476D_1CE4_E5B9);
     random_state[LANE_RANDOM] = 64'h94D0_49BB_1331_11EB ^ (64'(seed) * 64'h2545_F491_4F6C_DD1D);
     random_state[BUS_RANDOM] = 64'hD6E8_FEB8_6659_FD93 ^ (64'(seed) * 64'h9E37_79B9_7F4A_7C15);
-    $display("INFO test %s, case %s, seed %0d, clk period %0.4f ns", test_name, case_name, seed, clk_period);
+    $display("INFO test %s, case %s, seed %0d, clk period %0.4f ns", test_name, case_name, seed, core_period());
     clocks_started = 1'b1;
     load_case(case_name);
     case (test_name)
@@ -1725,7 +1815,7 @@ module mactan_tb;
       "reset_core": run_reset_core();
       "reset_ahb": run_reset_ahb();
       "reset_both": run_reset_both();
-      "adapt", "correlator", "correlator_change", "history": run_vector_case();
+      "adapt", "correlator", "correlator_change", "history", "saturation", "scan": run_vector_case();
       default: stop_on_fault($sformatf("unknown test %s", test_name));
     endcase
     ahb_sync();

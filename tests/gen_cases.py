@@ -345,6 +345,112 @@ def case_history(sections):
     return Case("history", blocks, inputs, setup, resume=resume)
 
 
+def case_saturation(sections):
+    """Clean lanes without tails and two sections per lane at one delay with
+    the decay at zero, so their correction is pure error: every symbol whose
+    group sum is not zero counts towards a smaller gain magnitude. A period of
+    2^10 blocks takes the gain count of every section past its 16-bit limit,
+    +32,767 for the negative gains of the even lanes and -32,768 for the
+    positive gains of the odd lanes, and the step at block 1,027 shows in
+    the last 30 outputs. The third section of each lane stays disabled and
+    must add exactly zero to the others' values."""
+    blocks = 1100
+    inputs = []
+    setup = []
+    for lane in range(LANES):
+        inputs.append(channel(9000 + lane, blocks, []))
+        setup.append((lane_address(lane, mm.LANE_CTRL), 0x10A))
+        disabled = (lane + 2) % sections
+        gain = -63 if lane % 2 == 0 else 63
+        for s in range(sections):
+            if s == disabled:
+                setup += section_setup(lane, s, 700 + 100 * lane, gain=gain, control=0x30C)
+            else:
+                setup += section_setup(lane, s, 700 + 100 * lane, gain=gain, control=0x30D)
+    return Case("saturation", blocks, inputs, setup)
+
+
+def case_restart(sections):
+    """A clean core reset after 128 blocks of written history, with one
+    section per lane at D = 3,150 and its reset gain and decay, frozen, so
+    the correction stays zero and the errors are the input's offsets from the
+    levels. After the reset every window word is unwritten until block 61,
+    so the delay count of the first period takes only the later blocks, and
+    we set the error signs of the last symbol of each group so that this
+    count is exactly zero. Any early/late product taken from history before
+    the reset makes it nonzero, and the delay then steps at block 131."""
+    resume = 128
+    blocks = resume + 144
+    delay = 3150
+    period = 128
+    rng = np.random.default_rng(9500)
+    levels = np.array([-3, -1, 1, 3])
+    inputs = []
+    setup = []
+    for lane in range(LANES):
+        section = min(lane // 3, sections - 1)
+        setup.append((lane_address(lane, mm.LANE_CTRL), 0x107))
+        setup += section_setup(lane, section, delay, control=0x107)
+        before = channel(9400 + lane, resume, [])
+        decisions = []
+        offsets = []
+        for block in range(blocks - resume):
+            decisions.append([int(d) for d in rng.choice(levels, size=mm.SYMBOLS)])
+            offsets.append([1 if rng.integers(0, 2) else -1 for _ in range(mm.SYMBOLS)])
+
+        def weights(block):
+            # early/late weights of each group, products with unwritten
+            # decisions left out
+            row = []
+            for j in range(mm.GROUPS):
+                k = 4 * j + 3
+                total = 0
+                for i, weight in ((k - 1, 1), (k, 1), (k + 1, 8)):
+                    index = mm.SYMBOLS * block + i - delay
+                    if index >= 0:
+                        total += weight * (1 if symbols[index] > 0 else -1)
+                row.append(total)
+            return row
+
+        def sums(row):
+            # every choice of the 13 error signs of a block and its count
+            found = {}
+            for pattern in range(1 << mm.GROUPS):
+                signs = [1 if pattern >> j & 1 else -1 for j in range(mm.GROUPS)]
+                found.setdefault(-sum(sg * w for sg, w in zip(signs, row)), signs)
+            return found
+
+        # Flipping one error sign moves the count by a multiple of 4, so the
+        # weights of the period must add up to one. A decision that only
+        # the late tap of one group uses corrects them.
+        symbols = [d for row in decisions for d in row]
+        if sum(sum(weights(block)) for block in range(period)) % 4 != 0:
+            index = mm.SYMBOLS * 100 + 2 - delay
+            decisions[index // mm.SYMBOLS][index % mm.SYMBOLS] *= -1
+            symbols[index] *= -1
+        count = 0
+        for block in range(period - 2):
+            for j, weight in enumerate(weights(block)):
+                if weight != 0 and count != 0:
+                    offsets[block][4 * j + 3] = 1 if (count > 0) == (weight > 0) else -1
+                count -= offsets[block][4 * j + 3] * weight
+        # the last two blocks of the period close the count at zero
+        last = sums(weights(period - 1))
+        closing = None
+        for total, signs in sums(weights(period - 2)).items():
+            if -count - total in last:
+                closing = (signs, last[-count - total])
+                break
+        if closing is None:
+            raise ValueError(f"restart lane {lane}: no error signs close the delay count")
+        for block, signs in zip((period - 2, period - 1), closing):
+            for j, sign in enumerate(signs):
+                offsets[block][4 * j + 3] = sign
+        after = [[32 * d + r for d, r in zip(drow, orow)] for drow, orow in zip(decisions, offsets)]
+        inputs.append(before + after)
+    return Case("restart", blocks, inputs, setup, resume=resume)
+
+
 def all_cases(sections):
     return [
         case_workload(sections),
@@ -356,6 +462,8 @@ def all_cases(sections):
         case_correlator(sections),
         case_correlator_change(sections),
         case_history(sections),
+        case_saturation(sections),
+        case_restart(sections),
     ]
 
 
