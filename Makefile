@@ -6,10 +6,10 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 
 .DEFAULT_GOAL := help
-.PHONY: help ci ci-flow lane-synth lane-floorplan lane-global-place lane-place lane-report lane-picture lane-clean
+.PHONY: help ci ci-flow lane-synth lane-floorplan lane-global-place lane-place lane-status lane-report lane-picture lane-clean
 
 help:
-	@echo "lane-synth lane-floorplan lane-global-place lane-place lane-report lane-picture ci-flow ci"
+	@echo "lane-synth lane-floorplan lane-global-place lane-place lane-status lane-report lane-picture ci-flow ci"
 
 # LANE FLOW
 # Each stage runs again only when the hash of its inputs, and of the stages before it, changes.
@@ -37,13 +37,20 @@ LANE_SYNTH_KEY := $(call lane_key,$(LANE_DONT_USE),$(LANE_RTL) $(PROJECT)/flow/l
 LANE_FLOORPLAN_KEY := $(call lane_key,$(LANE_SYNTH_KEY),$(PROJECT)/flow/lane/floorplan.py \
 	$(PROJECT)/flow/lane/floorplan_place.tcl $(PROJECT)/flow/lane/pdn.tcl \
 	$(PROJECT)/flow/lane/scan_swap.tcl $(PROJECT)/flow/scan/scan_insert.tcl,/^# FLOORPLAN/$(COMMA)/^# PLACEMENT/p)
-LANE_GLOBAL_PLACE_KEY := $(call lane_key,$(LANE_FLOORPLAN_KEY),$(PROJECT)/flow/lane/scan_stitch.tcl,/^# PLACEMENT/$(COMMA)$$p)
-LANE_PLACE_KEY := $(call lane_key,$(LANE_GLOBAL_PLACE_KEY),$(PROJECT)/flow/lane/detail_place_post.tcl,/^# PLACEMENT/$(COMMA)$$p)
+LANE_GLOBAL_PLACE_KEY := $(call lane_key,$(LANE_FLOORPLAN_KEY),$(PROJECT)/flow/lane/scan_stitch.tcl,/^# PLACEMENT/$(COMMA)/^# CLOCK TREE/p)
+LANE_PLACE_KEY := $(call lane_key,$(LANE_GLOBAL_PLACE_KEY),$(PROJECT)/flow/lane/detail_place_post.tcl,/^# PLACEMENT/$(COMMA)/^# CLOCK TREE/p)
 
 lane-synth: $(LANE_STAMPS)/synth-$(LANE_SYNTH_KEY)
 lane-floorplan: $(LANE_STAMPS)/floorplan-$(LANE_FLOORPLAN_KEY)
 lane-global-place: $(LANE_STAMPS)/global_place-$(LANE_GLOBAL_PLACE_KEY)
 lane-place: $(LANE_STAMPS)/place-$(LANE_PLACE_KEY)
+
+# Which stages are current, by the keys of their inputs.
+lane-status:
+	@for stage in synth-$(LANE_SYNTH_KEY) floorplan-$(LANE_FLOORPLAN_KEY) \
+		global_place-$(LANE_GLOBAL_PLACE_KEY) place-$(LANE_PLACE_KEY); do \
+		if [ -f $(LANE_STAMPS)/$$stage ]; then echo "current  $$stage"; else echo "to run   $$stage"; fi; \
+	done
 
 $(LANE_STAMPS)/synth-%:
 	rm -f $(LANE_STAMPS)/synth-* $(LANE_STAMPS)/floorplan-* $(LANE_STAMPS)/global_place-* $(LANE_STAMPS)/place-*
@@ -73,6 +80,9 @@ $(LANE_STAMPS)/place-%: $(LANE_STAMPS)/global_place-$(LANE_GLOBAL_PLACE_KEY)
 	$(LANE_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	touch $@
 
+# Clock tree, routing, GDS and sign-off follow the same pattern: a key over the stage before, the stage's
+# hooks and its section of config.mk.
+
 # LANE REPORTS
 LANE_PLACED := $(LANE_RESULTS)/3_5_place_dp.odb
 
@@ -96,8 +106,6 @@ lane-clean:
 # The lane through global placement, then its constraints, placement and grid, its floorplan and sign-off's early checks.
 LANE_GLOBAL_PLACED := $(LANE_RESULTS)/3_3_place_gp.odb
 LANE_SIGNOFF_CONFIG ?= signoff/mactan_lane.toml
-CI_TARGETS += ci-flow
-
 ci-flow: lane-global-place
 	pids=""; \
 	for job in func shift VDD VSS; do \
@@ -117,7 +125,7 @@ ci-flow: lane-global-place
 
 # CI CHECKS
 # The model and bench checks run first, since they take minutes and the flow takes most of an hour.
-.PHONY: ci-model ci-bench ci-top-early
+.PHONY: ci-model ci-bench ci-mutants ci-top-early
 ci-model:
 	python3 tests/test_model.py
 
@@ -131,4 +139,11 @@ ci-top-early: ci-flow
 	$(MAKE) --no-print-directory top-synth TOP_LANE_ODB=$(LANE_GLOBAL_PLACED)
 	signoff run signoff/mactan.toml --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff/ci_top_early
 
-ci: ci-model ci-bench ci-flow ci-top-early
+# Mutant runs use four threads beside the lane flow's six, so they run alongside it.
+ci-mutants:
+	signoff run signoff/mactan_lane.toml --only mutants --out build/signoff/ci_lane_mutants -j 4
+	signoff run signoff/mactan.toml --only mutants --out build/signoff/ci_top_mutants -j 4
+
+ci:
+	$(MAKE) --no-print-directory ci-model ci-bench
+	$(MAKE) --no-print-directory -j 2 ci-mutants ci-top-early

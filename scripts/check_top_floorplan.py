@@ -95,7 +95,7 @@ north = um(core.yMax() - boxes[0].yMax())
 print(f"die {width:.3f} x {height:.3f} um, ratio {ratio:.2f}, west end {west:.3f} um, "
       f"south strip {south:.3f} um, north strip {north:.3f} um, channels {min(channels):.3f} to {max(channels):.3f} um")
 check(4.0 <= ratio <= 5.0, f"outline ratio {ratio:.2f} about 4.5")
-check(all(12.0 <= channel <= 13.0 for channel in channels), "channels of 12 um")
+check(all(10.0 <= channel <= 12.0 for channel in channels), "channels of at most 12 um and at least 10 um")
 check(27.0 <= west <= 33.0, f"west end of {west:.1f} um, about 30")
 check(south >= 4.0 and north >= 2.5, "south and north strips hold rows beyond the lanes' halo")
 
@@ -141,10 +141,38 @@ check(not west_edge, f"every other pin on the west edge ({west_edge[:3]})")
 
 # WEST END
 # The top's own logic keeps the names of its units (u_*) and the chain's lockup
-# latches; all of it stays west of lane 0. The fence that kept it there through
-# global placement is released before legalization.
+# latches; all of it stays west of lane 0, except each lane's reset branch: two
+# registers and their buffers, which stand along the south strip. The fences
+# that kept them there through global placement are released before
+# legalization.
+def driver_through_buffers(net, passed):
+    for _ in range(16):
+        drivers = [iterm.getInst() for iterm in net.getITerms() if iterm.isOutputSignal()] if net else []
+        if not drivers:
+            return None
+        if not re.match(r"(BUF|INV)", drivers[0].getMaster().getName()):
+            return drivers[0]
+        passed.add(drivers[0].getName())
+        net = drivers[0].findITerm("A").getNet()
+    return None
+
+
+branch, far = set(), []
+for index, lane in enumerate(order):
+    net = lane.findITerm("rst_n").getNet()
+    for stage in ("second", "first"):
+        register = driver_through_buffers(net, branch)
+        if not check(register is not None and register.findITerm("D") is not None,
+                     f"lane {index} has a {stage} reset branch register"):
+            break
+        branch.add(register.getName())
+        x, y = centre(register.getBBox())
+        if y > boxes[0].yMin():
+            far.append(register.getName())
+        net = register.findITerm("D").getNet()
+check(not far, f"reset branch registers in the south strip ({far[:3]})")
 own = [inst for inst in block.getInsts() if re.match(r"(u_|scan_lockup)", inst.getName())
-       and not inst.getMaster().isBlock()]
+       and not inst.getMaster().isBlock() and inst.getName() not in branch]
 stray = [inst.getName() for inst in own if inst.isPlaced() and centre(inst.getBBox())[0] >= boxes[0].xMin()]
 check(len(own) > 0 and not stray, f"{len(own)} cells of the top's own logic west of lane 0 ({len(stray)} not: {stray[:3]})")
 region = block.findRegion("west_end")

@@ -47,9 +47,10 @@ export LANE_FLOORPLAN_DIR = $(LANE_BUILD)/floorplan
 -include $(LANE_FLOORPLAN_DIR)/outline.mk
 export FOOTPRINT_TCL = $(LANE_FLOORPLAN_DIR)/floorplan.tcl
 export LANE_UTILIZATION = 0.52
-export LANE_GROWTH = 0.16
+# Placed with setup repair, the lane needed no more cell area than its scan netlist. The allowance is for the
+# clock tree, hold repair and routing.
+export LANE_GROWTH = 0.20
 export LANE_ASPECT = 2.0
-export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 2.16
 export MACRO_ROWS_HALO_Y = 1.08
 export PDN_TCL = $(LANE_FLOW_DIR)/pdn.tcl
@@ -71,4 +72,9 @@ export PLACE_DENSITY = 0.62
 # inflation rounds, 40 minutes), so the lane is placed by density and timing alone.
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_DETAIL_PLACE_TCL = $(LANE_FLOW_DIR)/detail_place_post.tcl
+
+# CLOCK TREE
+# Timing repair runs in the hook, after the SDC has been read against the built tree.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(LANE_FLOW_DIR)/cts_post.tcl
 export HOLD_SLACK_MARGIN = 10

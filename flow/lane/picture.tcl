@@ -1,4 +1,3 @@
-# The placement by unit, drawn by KLayout: OpenROAD's own image writer fails without a display here.
 read_db $::env(LANE_REPORT_ODB)
 set block [ord::get_db_block]
 set boxes_file [file rootname $::env(LANE_PICTURE)].boxes
@@ -32,6 +31,8 @@ foreach bterm [$block getBTerms] {
   }
 }
 close $stream
+
+# KLayout draws the picture: OpenROAD's own image writer fails without a display here.
 exec $::env(PYTHON_EXE) [file join [file dirname [info script]] picture.py] $boxes_file $::env(LANE_PICTURE) \
   >@ stdout 2>@ stderr
 file delete $boxes_file

@@ -33,7 +33,6 @@ report_wns
 report_worst_slack -max
 
 # WORST PATHS
-# Paths start at the register's clock pin, behind the ideal clock's port.
 set clock_ports {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }

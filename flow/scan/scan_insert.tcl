@@ -1,5 +1,3 @@
-# Full scan by odb: OpenROAD's scan_replace fails on ASAP7, and its stitching adds no lockup latch.
-
 proc scan_net {name} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $name]
@@ -15,7 +13,8 @@ proc scan_net {name} {
 }
 
 # SWAP
-# Every DFFHQN becomes the SDFH of the same drive and Vt. SDFH has only QN, as DFFHQN, so the function is unchanged.
+# OpenROAD's scan_replace fails on ASAP7, so the swap is done here in odb. Every DFFHQN becomes the SDFH
+# of the same drive and Vt; SDFH has only QN, as DFFHQN, so the function is unchanged.
 proc scan_swap_flops {} {
   set db [ord::get_db]
   set block [ord::get_db_block]
@@ -209,6 +208,7 @@ proc scan_remove_if_dangling {net} {
 }
 
 # STITCH
+# OpenROAD's stitching adds no lockup latch, so chains are stitched here too.
 # Chains by height bands of equal length, each from the west edge to the east edge in columns that alternate up and down.
 proc scan_stitch_chains {chains report netlist top} {
   set db [ord::get_db]

@@ -61,3 +61,4 @@ export PLACE_DENSITY = 0.60
 export PRE_RESIZE_TCL = $(TOP_FLOW_DIR)/ports.tcl
 export POST_RESIZE_TCL = $(TOP_FLOW_DIR)/repair.tcl
 export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/fence.tcl
+export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/repair_placed.tcl

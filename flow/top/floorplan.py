@@ -17,6 +17,10 @@ def up(value, step):
     return round(math.ceil(round(value / step, 6)) * step, 4)
 
 
+def down(value, step):
+    return round(math.floor(round(value / step, 6)) * step, 4)
+
+
 def read_lef(path, macro):
     text = Path(path).read_text()
     body = re.search(rf"^MACRO {macro}\b(.*?)^END {macro}\b", text, re.S | re.M)
@@ -53,7 +57,8 @@ def main():
     # OUTLINE
     core_x0 = core_y0 = MARGIN
     lane_x0 = up(core_x0 + args.west, LANE_STEP_X)
-    pitch = up(width + args.channel, LANE_STEP_X)
+    # The channel is at most the given width, so the pitch rounds down to the step.
+    pitch = down(width + args.channel, LANE_STEP_X)
     lane_y = up(core_y0 + args.south, LANE_STEP_Y)
     lane_xs = [round(lane_x0 + lane * pitch, 4) for lane in range(LANES)]
     east_edge = lane_xs[-1] + width

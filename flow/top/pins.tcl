@@ -81,11 +81,13 @@ foreach bterm [$block getBTerms] {
 set west [lsort -integer -index 1 $west]
 set west [lsort -integer -index 0 $west]
 
-# M4 tracks lie at 0.012 um plus multiples of 0.048 um.
+# The pins stand 1.44 um apart, 30 M4 tracks, in a band centred on the edge
+# beside the fenced logic of the west end. M4 tracks lie at 0.012 um plus
+# multiples of 0.048 um.
 set track 0.048
-set span [expr { $core_y1 - $core_y0 - 2.0 }]
-set step [expr { floor($span / [llength $west] / $track) * $track }]
-set y [expr { 0.012 + ceil(($core_y0 + 1.0) / $track) * $track }]
+set step 1.44
+set span [expr { $step * ([llength $west] - 1) }]
+set y [expr { 0.012 + round((($core_y0 + $core_y1 - $span) / 2 - 0.012) / $track) * $track }]
 foreach entry $west {
   set name [lindex $entry 2]
   place_pin -pin_name $name -layer M4 -location [list [expr { $die_x0 + $depth / 2 }] $y] \

@@ -78,14 +78,12 @@ set core_area [expr { [$core dx] * [$core dy] / $dbu / $dbu }]
 puts [format "core %.1f um2, lanes %.1f um2, standard cells %.1f um2" $core_area $macro_area $cell_area]
 puts [format "utilization %.1f%% of the core, %.1f%% of the area outside the lanes" \
   [expr { 100 * ($macro_area + $cell_area) / $core_area }] [expr { 100 * $cell_area / ($core_area - $macro_area) }]]
-set region [$block findRegion west_end]
-if { $region ne "NULL" } {
-  set box [lindex [$region getBoundaries] 0]
-  set fence_area [expr { [$box getDX] * [$box getDY] / $dbu / $dbu }]
-  set inside 0
-  foreach inst [[$block findGroup west_end] getInsts] {
-    set master [$inst getMaster]
-    set inside [expr { $inside + [$master getWidth] * [$master getHeight] / $dbu / $dbu }]
+set west_area [expr { ([lindex $lanes 0 0] - [$core xMin]) * double([$core dy]) / $dbu / $dbu }]
+set west_cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { [$master getType] eq "CORE" && [[$inst getBBox] xMax] <= [lindex $lanes 0 0] } {
+    set west_cells [expr { $west_cells + [$master getWidth] * [$master getHeight] / $dbu / $dbu }]
   }
-  puts [format "west end fence %.1f um2, its cells %.1f um2, %.1f%%" $fence_area $inside [expr { 100 * $inside / $fence_area }]]
 }
+puts [format "west end %.1f um2, its cells %.1f um2, %.1f%%" $west_area $west_cells [expr { 100 * $west_cells / $west_area }]]

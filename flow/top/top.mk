@@ -41,6 +41,7 @@ TOP_ORFS = env -i PATH="$$PATH" HOME="$$HOME" TMPDIR=/tmp LANG=C.UTF-8 OMP_NUM_T
 define top_stamp
 $(TOP_STAMPS)/$(1): FORCE
 	@mkdir -p $(TOP_STAMPS)
+	@for file in $(2); do test -f $$$$file || { echo "$(1): $$$$file is missing"; exit 1; }; done
 	@{ sha256sum $(2); sed -n '$(3)' $(TOP_FLOW)/config.mk | sha256sum; } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
 endef
@@ -50,7 +51,7 @@ $(eval $(call top_stamp,lane_views,$(TOP_LANE_ODB) $(TOP_LANE_SDC) $(TOP_LANE_EX
 $(eval $(call top_stamp,synth,$(TOP_RTL) $(TOP_FLOW)/rtl_files.py $(TOP_SDC) $(TOP_LANE_LIBS) $(TOP_LANE_LEF),1$(TOP_COMMA)/^# FLOORPLAN/p))
 $(eval $(call top_stamp,floorplan,$(TOP_FLOW)/floorplan.py $(TOP_FLOW)/pins.tcl $(TOP_FLOW)/macros.tcl \
 	$(TOP_FLOW)/regions.tcl $(TOP_FLOW)/pdn.tcl $(TOP_FLOW)/scan_swap.tcl $(TOP_ROOT)/flow/scan/scan_insert.tcl,/^# FLOORPLAN/$(TOP_COMMA)/^# PLACEMENT/p))
-$(eval $(call top_stamp,place,$(TOP_FLOW)/ports.tcl $(TOP_FLOW)/repair.tcl $(TOP_FLOW)/fence.tcl $(TOP_FLOW)/scan_stitch.tcl \
+$(eval $(call top_stamp,place,$(TOP_FLOW)/ports.tcl $(TOP_FLOW)/repair.tcl $(TOP_FLOW)/fence.tcl $(TOP_FLOW)/repair_placed.tcl $(TOP_FLOW)/scan_stitch.tcl \
 	$(TOP_ROOT)/flow/scan/scan_insert.tcl,/^# SCAN/$(TOP_COMMA)$$$$p))
 
 $(TOP_STAMPS)/synth $(TOP_STAMPS)/floorplan $(TOP_STAMPS)/place: $(TOP_LANE_LEF) $(TOP_LANE_LIBS)
@@ -70,9 +71,11 @@ $(TOP_BUILD)/lane_views/mactan_lane.lef: $(TOP_STAMPS)/lane_views
 	    PLATFORM_DIR=$(TOP_FLOW_HOME)/platforms/asap7 \
 	    openroad -no_init -threads 4 -exit $(TOP_FLOW)/lane_views.tcl \
 	    > $(TOP_BUILD)/logs/lane_views_$$corner.log 2>&1 \
-	  || { tail -20 $(TOP_BUILD)/logs/lane_views_$$corner.log; exit 1; }; \
+	  || { tail -20 $(TOP_BUILD)/logs/lane_views_$$corner.log; rm -f $(TOP_BUILD)/lane_views/mactan_lane*; exit 1; }; \
 	done
-	@for corner in $(TOP_LANE_CORNERS); do test -s $(TOP_BUILD)/lane_views/mactan_lane_$$corner.lib || exit 1; done
+	@for corner in $(TOP_LANE_CORNERS); do \
+	  test -s $(TOP_BUILD)/lane_views/mactan_lane_$$corner.lib || { rm -f $(TOP_BUILD)/lane_views/mactan_lane*; exit 1; }; \
+	done
 
 $(addprefix $(TOP_BUILD)/lane_views/,$(addsuffix .lib,$(addprefix mactan_lane_,$(TOP_LANE_CORNERS)))): $(TOP_BUILD)/lane_views/mactan_lane.lef
 
@@ -82,6 +85,7 @@ top-synth: $(TOP_RESULTS)/1_synth.odb
 $(TOP_RESULTS)/1_synth.odb: $(TOP_STAMPS)/synth $(TOP_LANE_LEF) $(TOP_LANE_LIBS)
 	$(TOP_ORFS) clean_synth
 	$(TOP_ORFS) synth
+	@mkdir -p $(TOP_BUILD)/reports
 	$(TOP_PYTHON) $(TOP_FLOW)/cell_count.py $(TOP_RESULTS)/1_2_yosys.v > $(TOP_BUILD)/reports/synth_units.txt
 	cat $(TOP_BUILD)/reports/synth_units.txt
 
@@ -103,10 +107,15 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_STAMPS)/place
 # REPORTS
 # Placed timing at the slow corner from the functional constraints, and the geometry.
 top-report: $(TOP_RESULTS)/3_place.odb
+	@mkdir -p $(TOP_BUILD)/reports
 	env TOP_ODB=$(TOP_RESULTS)/3_place.odb TOP_SDC=$(TOP_ROOT)/constraints/mactan_func.sdc \
 	  TOP_LANE_VIEWS=$(abspath $(TOP_LANE_VIEWS)) PLATFORM_DIR=$(TOP_FLOW_HOME)/platforms/asap7 TMPDIR=/tmp \
 	  openroad -no_init -threads 4 -exit $(TOP_FLOW)/report_placed.tcl > $(TOP_BUILD)/reports/placed.rpt 2>&1
 	grep -A12 "== clocks" $(TOP_BUILD)/reports/placed.rpt
+	env TMPDIR=/tmp openroad -no_init -threads 4 -exit -python $(TOP_ROOT)/scripts/check_top_floorplan.py \
+	  $(TOP_RESULTS)/3_place.odb > $(TOP_BUILD)/reports/floorplan_check.rpt 2>&1 \
+	  || { grep "FAIL" $(TOP_BUILD)/reports/floorplan_check.rpt; exit 1; }
+	grep "CHECK" $(TOP_BUILD)/reports/floorplan_check.rpt
 
 top-picture: $(TOP_RESULTS)/3_place.odb
 	env TOP_ODB=$(TOP_RESULTS)/3_place.odb TOP_PICTURE=$(TOP_BUILD)/reports/placed QT_QPA_PLATFORM=offscreen \
