@@ -4,9 +4,12 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it
 and saw only the requirements and the plan. Each worked concrete cases through
 it and reported only faults with a failing case. A second reading of the plan
-and the requirements later added four cases (S1 to S4). Every finding below
-was accepted, and the plan carries its fix. The last column names the bench
-run (see the verification plan) or the flow run (runs/) that covers it.
+and the requirements later added four cases (S1 to S4). Every finding of those
+two readings was accepted, and the plan carries its fix. The pipelined
+revision (adaptation over four advances, one floor in the loop, the powers
+unit's capture advance) was reviewed in the same way and gave R1 to R5. The plan carries the fixes of
+R1, R2, R3 and R5, and R4 is open. The last column names the bench run (see
+the verification plan) or the flow run (runs/) that covers it.
 
 Ordinary operation
 ------------------
@@ -149,7 +152,8 @@ Budgets
        cannot change function.
      - RTL pipelined to about 750 ps of logic at SS after placement, with the
        two-block look-ahead loop from the start. Base SLVT at most 15%.
-     - placed lane timing at 978.8 ps and at a 941 ps trial clock (runs/)
+     - placed lane timing at 978.8 ps (-6.2 ps) and at a 941 ps trial clock
+       (-44.0 ps), runs/
    * - B3
      - medium
      - 5,900 scan flops take 2,150 um2 and leave the other 20,000 cells an
@@ -210,3 +214,75 @@ Second reading
        symbol contributes zero, and unwritten symbols are left out of the
        early/late products and the correlator feed.
      - model self-test, bench ``history``
+
+Review of the pipelined revision
+--------------------------------
+
+These findings are accepted. The fixes of R1, R2, R3 and R5 change the
+specification, the model and the RTL together, and the plan and the interface
+note carry them. R4 stays open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - medium
+     - N = 7, adaptation on, section 0 enabled after block 127 with gain 41.
+       Blocks 127 to 132 are copied with the cleared regressors of the
+       disabled pipeline (t = 0, s = 0, no taps), so sign(0) = +1 makes both
+       counts follow only the error's sign bias. The first, one-block period
+       then steps the gain to 43 (or 39 with a -3 LSB offset) with no tail
+       in the input. The first blocks after reset have the same bias.
+     - Carry a regressor-valid bit with each block, set only when its first
+       stage was registered with the section enabled and all groups written.
+       A copy without it is invalid.
+     - model self-test (section enabled in mid-traffic, and unwritten blocks
+       in the adaptation timing against the plain form), bench
+       ``correlator_change``
+   * - R2
+     - medium
+     - A step is pending (advance 130, N = 7) and ``SEC_GAIN`` is written to
+       101 before advance 131. It reads back 101 and becomes 99 at advance
+       131. A write of ``SEC_DELAY`` to 1,000 becomes 1,001 the same way, from
+       counts taken at the old delay.
+     - A bus write of a section's gain, decay, delay or ``SEC_CTRL`` clears
+       its pending step and restarts its counts at the next advance, and the
+       interface note's table says so.
+     - model self-test (parameter write restarts adaptation), bench
+       ``correlator_change``
+   * - R3
+     - low
+     - The gain is written from -41 to +41. The new table is used from the
+       40th advance after the capture, but blocks copied from then on take
+       sign(g) of the new table while their t_B was formed with the old one,
+       so six blocks count with the gain regressor inverted. Adaptation that
+       drives the gain through zero does the same.
+     - Carry sign(T_0) of the table of the block's first stage to the copy.
+     - model self-test (gain written through zero), bench
+       ``correlator_change``
+   * - R4
+     - low
+     - g = 511, a = 4,064 and 15 blocks of +3 decisions saturate the state.
+       The even and odd two-block chains then decay separately, so the state
+       runs 32,767, 32,767, 14,367, 14,367 and the tail jumps about 173 LSB
+       at each block boundary. The plan's claim that no channel needs such a
+       gain does not stop the registers or adaptation from reaching it.
+     - Widen s to 19 bits with no saturation in the loop (the bound is about
+       237,000) and saturate only the correction.
+     - not yet
+   * - R5
+     - low
+     - With ``in_valid`` low, a write of ``SEC_GAIN`` leaves
+       ``SEC_STATUS[0]`` at one indefinitely, since the powers unit steps only
+       at advances. With traffic, the new values reach the correction five
+       blocks after busy falls. The interface note says neither.
+     - State both in the interface note, or run the 39 steps on clk cycles
+       and keep only the swap on an advance.
+     - model self-test (busy bit and first use of a new table); no bench run
+       reads the bit while the lane is idle

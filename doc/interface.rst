@@ -386,6 +386,16 @@ occupies offsets 0x20 + 0x20 s to 0x34 + 0x20 s.
 A section resets disabled, with nothing frozen, a gain step of 2 and a decay
 step of 1. A disabled section contributes nothing and does not adapt.
 
+The powers unit steps only at advances. ``SEC_STATUS[0]`` therefore stays set
+while no valid blocks arrive, however long the lane is idle, and the capture
+of a gain or decay written meanwhile waits for the next valid block. With
+traffic, the bit falls at the advance of the 39th step. Let A be
+the block sliced at that advance. The new table is read from the advance of
+block A + 1, so a new decay first reaches the correction of block A + 4,
+through the state products, and a new gain that of block A + 6, through the
+group sums and the loop. Block A + 6 is the first whose every section stage
+read the new table.
+
 Limiter
 ~~~~~~~
 
@@ -424,6 +434,23 @@ Requests that meet
        cycle
      - The write wins and the step is lost. The powers unit captures the
        written value at the next advance.
+   * - Bus write of ``SEC_CTRL``, ``SEC_DELAY``, ``SEC_DECAY`` or
+       ``SEC_GAIN`` during a period or with a step pending
+     - The written value stands. At the next advance after the write's clk
+       edge the section's adaptation restarts: the copy, contribution, counts,
+       final counts and pending step clear, so a pending step is lost even
+       after the period has ended. Counting starts again with the block
+       copied at the advance after that one. Writes of ``LANE_CTRL``,
+       ``DECAY_MIN`` and ``DECAY_MAX`` do not restart.
+   * - Section enabled with adaptation on, or history unwritten
+     - A block counts only if its first section stage, at the advance of
+       B - 5, was registered with the section enabled and all 52 centre
+       symbols written. After an enable written before block X, the blocks up
+       to X + 4 do not count, whatever their error signs.
+   * - Bus write of the gain through zero with adaptation on
+     - Each block counts with sign(g) of the table that its first stage read.
+       Blocks formed with the old table keep its sign after the new table
+       becomes active.
    * - Bus write of the gain or decay while the powers unit computes
      - The next advance captures the programmed values and abandons the
        running computation. The 39 steps follow, and the new table is used
@@ -433,7 +460,8 @@ Requests that meet
        with a step pending
      - The counts, the final counts and the pending step clear at every
        advance while either is clear, so a pending step is lost. Counting
-       starts again with the block copied at the first advance with both set.
+       starts again with the block copied at the first advance with both set
+       and no restart (a write of ``SEC_CTRL`` restarts, above).
        The period then running still ends at the next block B with B + 1 a
        multiple of 2^N, so its first step may count fewer than 2^N blocks.
    * - ``LANE_CTRL`` N written during a period
@@ -441,9 +469,9 @@ Requests that meet
        afterwards take the new N, so the running period ends at the first
        block B copied after the write with B + 1 a multiple of the new 2^N.
    * - Bus write of a delay while it is being tracked
-     - D_w and the tracked delay take the written value. The stream is
-       anchored again, and its two previous window words count as unwritten
-       until they are read afresh.
+     - D_w and the tracked delay take the written value, and the section's
+       adaptation restarts (above). The stream is anchored again, and its two
+       previous window words count as unwritten until they are read afresh.
    * - Bus write of ``SEC_DELAY`` between the read of a block and its slicing
      - Blocks already read keep the old delay. Reads issued in the three clk
        cycles after the register changes still use the previous delay and

@@ -201,7 +201,9 @@ code, since every 2-bit code is a real level. Instead:
 - a group with any unwritten symbol contributes a group sum of zero;
 - an early/late product with an unwritten decision is left out;
 - the correlator feed of a block is marked invalid if any of its 52 decision
-  symbols is unwritten.
+  symbols is unwritten;
+- a block with any unwritten centre symbol does not count in the
+  adaptation (regressor-valid flag, below).
 
 The ring depth covers the longest delay. At D = 3,200 + 25 the anchor is at
 most 61 and the oldest word held is block B - 63, still in the ring.
@@ -263,7 +265,8 @@ step reads the table that is active at that advance:
    * - B - 5
      - group sums n_B and the first half of w_B (terms from the table); the
        loop's product part of s(B), using P_26 and P_13 on s(B - 2) and
-       v(B - 2)
+       v(B - 2); for the adaptation, the block's regressor-valid flag and the
+       sign of this table's T_0
    * - B - 4
      - w_B and v(B) complete; s(B) = sat16(product part + v(B - 1))
    * - B - 3
@@ -310,9 +313,13 @@ set, every enabled section counts, for each sliced block B, with e the error
 sign of each of the 52 symbols:
 
 - gain: the sum over the symbols of sign(e) sign(t_B[j]) sign(g), where j is
-  the symbol's group. This is the sign of the tail without the gain, so a gain
-  that must change sign is driven through zero, and bit 0 of g is held at one
-  so it never rests there.
+  the symbol's group and sign(g) is the sign of T_0 = 2 g of the table that
+  the first stage of block B read. This is the sign of the tail without the
+  gain, so a gain that must change sign is driven through zero, and bit 0 of
+  g is held at one so it never rests there. Since sign(g) travels with the
+  block from its first stage, a block whose group sums were formed with the
+  old table keeps the old sign of g when the gain is written or stepped
+  through zero.
 - decay: the sum of sign(e) sign(s(B)).
 - delay: for the last symbol k = 4 j + 3 of each group, whose correction sees
   the tail at exactly the delay D, minus the sum of sign(e) sign(g) (sign(d_late)
@@ -340,10 +347,11 @@ of block B, and every stage registers only at advances:
      - Registered in each section
    * - B + 1
      - copy: the 52 error signs of block B (registered at its slice in the
-       north band), sign(g) of the table active at this advance, the
-       regressors of block B carried along (sign(t_B[j]), sign(s(B)), the
-       late, centre and early taps of the last symbol of each group with
-       their written flags) and the last-of-period flag of block B
+       north band), the regressors of block B carried along from its section
+       stages (sign(t_B[j]), sign(s(B)), the late, centre and early taps of
+       the last symbol of each group with their written flags, sign(g) of
+       the table of its first stage and its regressor-valid flag) and the
+       last-of-period flag of block B
    * - B + 2
      - contribution: the gain, decay and delay contributions of block B and
        its last-of-period flag
@@ -355,6 +363,16 @@ of block B, and every stage registers only at advances:
    * - B + 4
      - step: with a step pending, every unfrozen parameter steps by the sign
        of its final count
+
+Regressor-valid flag. Each block B carries a flag from its first section
+stage, at the advance of B - 5, to the copy at B + 1. The flag is set only if,
+at that advance, the section is enabled and all 52 centre taps of block B
+(taps 1 to 52, the symbols of its 13 groups) are written. A copy whose block
+has the flag clear is invalid. The cleared pipeline of a disabled section
+and blocks with unwritten history therefore never count. After the enable is
+written before the advance of block X, block X + 5 is the first that can
+count, and after reset the first that can count is the first block whose 52
+centre symbols are all written.
 
 Period end. The period is 2^N valid blocks (N from ``LANE_CTRL``). Block B is
 the last of a period when B + 1 is a multiple of 2^N. We decide this at the
@@ -385,6 +403,18 @@ invalid copy gives a zero contribution that is not last. When adaptation is
 turned on again, counting starts with the block copied at the first advance
 that adapts, and the first step follows the end of the period that is then
 running.
+
+Restart. A bus write of a section's ``SEC_CTRL``, ``SEC_DELAY``,
+``SEC_DECAY`` or ``SEC_GAIN`` marks that section's adaptation for restart. At
+the next advance after the clk edge of the write, strictly later, all four
+stages of the section clear as above and the mark clears. A pending step is
+lost, and the counts of the period restart with the block copied at the
+advance after that one, so a step never applies counts taken with the
+parameters that the write replaced. A write at the same clk edge as a step
+still wins over the step. Writes of ``LANE_CTRL``, ``DECAY_MIN`` and
+``DECAY_MAX`` do not restart. The reference model applies writes between
+blocks, so a write before the slice of block X clears the four stages at the
+advance of block X.
 
 Top
 ---

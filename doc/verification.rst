@@ -175,9 +175,19 @@ Runs
        against the model.
    * - correlator_change
      - ``+test=correlator_change``
-     - Traffic paused, the lane and phase changed mid-window by one write,
-       traffic resumed 40 cycles after its response, counters of the new
-       window against the model.
+     - Traffic paused before block 256, the correlator's lane and phase
+       changed mid-window, and four section writes with adaptation on at
+       N = 7, then traffic resumed 40 cycles after the last response.
+       Counters of the new window against the model. Lane 0 has no tail and
+       a +3 LSB error bias, and its section 0 is enabled at the pause, so
+       blocks 256 to 260 are in flight with the cleared pipeline. Its errors
+       are balanced from block 261, and gain and decay must not step at
+       block 387. Lanes 2 and 3 rewrite the gain and the delay of section 0
+       after block 255 ended a period, and the step at 259 must be lost. Lane
+       4 writes its gain from -11 to +11, and only blocks 295 to 300, formed
+       with the old table and copied after the swap, carry error bias, so
+       the gain must step to +13 at 387, not to +9. The final reads check
+       all of these.
    * - history
      - ``+test=history``
      - Unwritten history right after reset with D = 469 and delays whose groups
@@ -244,6 +254,22 @@ Design review findings
    * - L4
      - correlator_change
      - Lane change mid-window, counters of the new window.
+   * - R1
+     - correlator_change, workload, reset_core, reset_ahb, reset_both, adapt,
+       history, scan
+     - A section enabled in mid-traffic on a lane with an error sign bias and
+       no tail, no step from the cleared pipeline. In the other runs the
+       blocks after each reset with a cleared pipeline or unwritten history
+       are left out of the counts, bit-exact.
+   * - R2
+     - correlator_change
+     - Gain and delay written between a period end and its step, the step
+       lost, final reads and outputs bit-exact.
+   * - R3
+     - correlator_change, reset_core, reset_ahb, reset_both
+     - A gain written from -11 to +11 whose step only the blocks copied
+       after the swap decide. The setup gains written through zero from the
+       reset gain, bit-exact.
    * - L5
      - reset_core, history, scan
      - 64 blocks after a mid-traffic core reset bit-exact, fill counter zero
@@ -297,9 +323,10 @@ Not covered
 - A mid-traffic ``rst_n`` followed by a block in the cycle after the release.
   The release check starts from a reset with no traffic, and the other reset
   runs send no block until 10 cycles after ``rst_n`` rises.
-- A section disabled and enabled again while its history is written. Only
-  the delay count of the first blocks after the enable would show a fault
-  there, and the bench has no pause with two writes to set it up.
+- A section disabled again in mid-traffic and enabled once more. The
+  ``correlator_change`` pause enables a section that was disabled from
+  reset, with its delay frozen, so no run shows the delay count of the first
+  blocks after such an enable.
 - Requests that meet on a given clk cycle: a write and an adaptation step of
   the same parameter, a read in the cycle of a step, a ``SEC_DELAY`` write
   between the read and the slice of a block, a counter read in the cycle of a

@@ -283,8 +283,12 @@ class Section:
         self.gain = 1
         self.powers = PowersUnit(self.gain, self.decay)
         self.stream = Stream(self.delay_written)
+        self.restart = False
         self.clear_pipeline()
         self.clear_adaptation()
+
+    def mark_restart(self):
+        self.restart = True
 
     def clear_pipeline(self):
         zero13 = [0] * GROUPS
@@ -293,27 +297,39 @@ class Section:
         self.s1_sums = zero13
         self.s1_loop = 0
         self.s1_taps = EMPTY_TAPS
+        self.s1_valid = False
+        self.s1_gain = 0
         # stage 2 (block X + 4)
         self.s2_sums = zero13
         self.s2_value = 0
         self.s2_state = 0
         self.s2_taps = EMPTY_TAPS
+        self.s2_valid = False
+        self.s2_gain = 0
         # stage 3 (block X + 3)
         self.s3_products = zero13
         self.s3_sums = zero13
         self.s3_state = 0
         self.s3_taps = EMPTY_TAPS
+        self.s3_valid = False
+        self.s3_gain = 0
         # stage 4 (block X + 2)
         self.s4_values = zero13
         self.s4_state = 0
         self.s4_taps = EMPTY_TAPS
+        self.s4_valid = False
+        self.s4_gain = 0
         # regressors carried with the correction (block X + 1) and slice (X)
         self.c1_values = zero13
         self.c1_state = 0
         self.c1_taps = EMPTY_TAPS
+        self.c1_valid = False
+        self.c1_gain = 0
         self.c2_values = zero13
         self.c2_state = 0
         self.c2_taps = EMPTY_TAPS
+        self.c2_valid = False
+        self.c2_gain = 0
 
     def clear_adaptation(self):
         # copy (block X - 1)
@@ -349,24 +365,29 @@ class Section:
 
         # CARRIED REGRESSORS: c2 <- c1 <- stage 4
         self.c2_values, self.c2_state, self.c2_taps = self.c1_values, self.c1_state, self.c1_taps
+        self.c2_valid, self.c2_gain = self.c1_valid, self.c1_gain
         self.c1_values, self.c1_state, self.c1_taps = self.s4_values, self.s4_state, self.s4_taps
+        self.c1_valid, self.c1_gain = self.s4_valid, self.s4_gain
 
         # STAGE 4 (block X + 2): t_B[j] = product + w_B[j]
         self.s4_values = [p + w for p, w in zip(self.s3_products, self.s3_sums)]
         self.s4_state = self.s3_state
         self.s4_taps = self.s3_taps
+        self.s4_valid, self.s4_gain = self.s3_valid, self.s3_gain
 
         # STAGE 3 (block X + 3): (P_(j+1) * s(B)) >>> 12
         self.s3_products = [(powers[j + 1] * state) >> 12 for j in range(GROUPS)]
         self.s3_sums = self.s2_sums
         self.s3_state = state
         self.s3_taps = self.s2_taps
+        self.s3_valid, self.s3_gain = self.s2_valid, self.s2_gain
 
         # STAGE 2 (block X + 4): w_B complete, v(B), s(B)
         self.s2_state = sat(self.s1_loop + value, 16)
         self.s2_value = self.s1_sums[12]
         self.s2_sums = self.s1_sums
         self.s2_taps = self.s1_taps
+        self.s2_valid, self.s2_gain = self.s1_valid, self.s1_gain
 
         # STAGE 1 (block X + 5): group sums, terms, loop product part
         # Decision: every term of w_B reads the table of this advance (B - 5).
@@ -390,6 +411,10 @@ class Section:
         self.s1_groups = groups
         self.s1_sums = sums
         self.s1_taps = taps
+        # The regressors of block X + 5 count only with all 52 centre taps
+        # written. sign(g) of this table travels with them to the copy.
+        self.s1_valid = all(written[1:SYMBOLS + 1])
+        self.s1_gain = table.gain
 
     def contribution(self, errors_negative, table_gain, values, state, taps):
         """Gain, decay and delay contributions of one block from its error
@@ -414,11 +439,11 @@ class Section:
                     contribution_delay -= weight * error_gain * sign(levels[m])
         return contribution_gain, contribution_decay, contribution_delay
 
-    def adapt(self, copy_valid, errors_negative, table_gain, last):
+    def adapt(self, copy_valid, errors_negative, last):
         """Adaptation registers of one advance with adaptation on, all from
         pre-edge values: the step of block X - 4, the counts of X - 3, the
-        contribution of X - 2 and the copy of block X - 1 (its error signs,
-        the active table's gain and the regressors held in c2)."""
+        contribution of X - 2 and the copy of block X - 1 (its error signs
+        and the regressors, valid flag and table gain held in c2)."""
         # STEP (block X - 4)
         if self.step_pending:
             self.adaptation_step()
@@ -450,9 +475,9 @@ class Section:
             self.contribution_last = False
 
         # COPY (block X - 1)
-        self.copy_valid = copy_valid
+        self.copy_valid = copy_valid and self.c2_valid
         self.copy_errors = errors_negative
-        self.copy_gain = table_gain
+        self.copy_gain = self.c2_gain
         self.copy_values = self.c2_values
         self.copy_state = self.c2_state
         self.copy_taps = self.c2_taps
@@ -535,7 +560,8 @@ class Lane:
     #   X - 1  history write at address (X - 1) mod 64, fill counter
     #   X + 7  SRAM read of the word of block X + 7 - Q (tracked D, Q carried)
     #   X + 6  capture through the shifter into the 54 taps, previous words
-    #   X + 5  section stage 1: n, w (table of this advance), loop product
+    #   X + 5  section stage 1: n, w (table of this advance), loop product,
+    #          regressor-valid flag and the table's gain
     #   X + 4  section stage 2: w, v, s
     #   X + 3  section stage 3: state products (table of this advance)
     #   X + 2  section stage 4: t
@@ -545,7 +571,7 @@ class Lane:
     #   X - 3  adaptation counts, final counts and step pending
     #   X - 4  adaptation step of the parameters
     # The regressors t, s and taps are carried from stage 4 through two more
-    # registers to the copy. The feed taps of stream NUM_SECTIONS are carried
+    # registers to the copy, and the valid flag and gain from stage 1. The feed taps of stream NUM_SECTIONS are carried
     # five registers from the capture to the slice of their block.
 
     def step(self, samples):
@@ -575,10 +601,10 @@ class Lane:
         # SECTIONS
         # No block is copied and none written at the first advance after
         # reset. The four adaptation stages clear at an advance where the
-        # section or adaptation is off. The stream of a disabled section keeps
-        # reading. The last-of-period flag of block X - 1 uses the block
-        # number since reset and N as it stands before the edge, and sign(g)
-        # comes from the table active at the copy advance.
+        # section or adaptation is off, or after a parameter write to the
+        # section. The stream of a disabled section keeps reading. The
+        # last-of-period flag of block X - 1 uses the block number since reset
+        # and N as it stands before the edge.
         last = x_block > 0 and x_block % (1 << self.period_log2) == 0
         low = self.decay_low()
         for section in sections:
@@ -588,10 +614,11 @@ class Lane:
             table = section.powers.active
             taps = section.stream.taps
             section.stream.advance(self, delay_before)
-            if section.enable and self.adapt_enable:
-                section.adapt(x_block > 0, self.errors_register, table.gain, last)
+            if section.enable and self.adapt_enable and not section.restart:
+                section.adapt(x_block > 0, self.errors_register, last)
             else:
                 section.clear_adaptation()
+            section.restart = False
             if section.enable:
                 section.advance_pipeline(table, taps)
             else:
@@ -654,6 +681,8 @@ class Lane:
         section, field = self._section_at(offset)
         if section is None:
             return False
+        if field in (SEC_CTRL, SEC_DELAY, SEC_DECAY, SEC_GAIN):
+            section.mark_restart()
         if field == SEC_CTRL:
             section.enable = bool(value & 1)
             section.freeze_gain = bool(value >> 1 & 1)

@@ -28,6 +28,7 @@ module section
   localparam int TABLE_WIDTH = GAIN_WIDTH + 1;
 
   logic enable;
+  logic restart;
   logic value_enable;
   logic live;
   logic block_clock;
@@ -80,6 +81,7 @@ module section
     .delay_down   (delay_down),
     .powers_busy  (powers_busy),
     .enable       (enable),
+    .restart      (restart),
     .gain         (gain),
     .decay        (decay),
     .delay        (delay),
@@ -134,8 +136,8 @@ module section
 
   section_adapt u_adapt (
     .block_clock   (block_clock),
-    .rst_n         (rst_n),
     .live          (live),
+    .restart       (restart),
     .tap_code      (tap_code),
     .tap_written   (tap_written),
     .value_negative(value_negative),

@@ -3,8 +3,8 @@ module section_adapt
   import mactan_pkg::*;
 (
   input  logic                           block_clock,
-  input  logic                           rst_n,
   input  logic                           live,
+  input  logic                           restart,
   input  logic [2*TAP_SYMBOLS-1:0]       tap_code,
   input  logic [TAP_SYMBOLS-1:0]         tap_written,
   input  logic [GROUPS-1:0]              value_negative,
@@ -23,12 +23,10 @@ module section_adapt
 
   // Block B is copied at the slice of B + 1, its contributions are
   // registered at B + 2, counted at B + 3 and a step follows at B + 4.
-  // Regressors of block B travel from B - 5 (taps), B - 4 (state) and
-  // B - 2 (values) to the copy at B + 1. A cleared pipeline stage counts
-  // as positive values and state and unwritten taps, which the carried
-  // live flags reproduce without clearing the regressors themselves. The
-  // delay count uses only the late, centre and early taps 4 j + 3 to 4 j + 5
-  // of the last symbol of each group.
+  // Regressors of block B travel from B - 5 (taps, sign of the table gain),
+  // B - 4 (state) and B - 2 (values) to the copy at B + 1, beside its
+  // regressor-valid flag. The delay count uses only the late, centre and
+  // early taps 4 j + 3 to 4 j + 5 of the last symbol of each group.
   localparam int TAP_STAGES = 6;
   localparam int STATE_STAGES = 4;
   localparam int VALUE_STAGES = 2;
@@ -38,88 +36,94 @@ module section_adapt
   localparam int DELAY_BITS = GROUPS * DELAY_TAPS;
 
   logic on;
-  logic started;
-  logic [TAP_STAGES-1:0] alive;
+  logic taps_complete;
+  logic [TAP_STAGES-1:0] regressor_valid;
+  logic [TAP_STAGES-1:0] gain_carried;
+  logic [TAP_STAGES-1:0] last_early_present;
   logic [DELAY_BITS-1:0] tap_sign;
-  logic [DELAY_BITS-1:0] tap_mark;
   logic [TAP_STAGES-1:0][DELAY_BITS-1:0] tap_positive;
-  logic [TAP_STAGES-1:0][DELAY_BITS-1:0] tap_present;
   logic [STATE_STAGES-1:0] state_carried;
   logic [VALUE_STAGES-1:0][GROUPS-1:0] value_carried;
 
-  // Adaptation runs while the section and LANE_CTRL[8] are both set. Every
-  // stage clears at an advance where it does not.
-  assign on = live && adapt_enable;
+  // Adaptation runs while the section and LANE_CTRL[8] are both set and no
+  // parameter write has marked a restart. Every stage clears at an advance
+  // where it does not.
+  assign on = live && adapt_enable && !restart;
 
-  // Block 0 has no block before it to copy.
+  // REGRESSOR-VALID FLAG
+  // Block B is valid if the section is live at its first stage, B - 5, with
+  // the 52 centre taps written, and stays live up to the copy. A disabled
+  // section clears the flag with the rest of its pipeline, so the cleared
+  // regressors and the first blocks after reset are never counted.
+  assign taps_complete = &tap_written[SYMBOLS:1];
+
   always_ff @(posedge block_clock) begin
-    if (!rst_n) begin
-      started <= 1'b0;
+    if (!live) begin
+      regressor_valid <= '0;
     end else begin
-      started <= 1'b1;
+      regressor_valid <= {regressor_valid[TAP_STAGES-2:0], taps_complete};
     end
   end
 
   // CARRIED REGRESSORS
-  always_ff @(posedge block_clock) begin
-    if (!live) begin
-      alive <= '0;
-    end else begin
-      alive <= {alive[TAP_STAGES-2:0], 1'b1};
-    end
-  end
-
   // Tap t of group j, t = 0, 1, 2 for late, centre and early, is bit 3 j + t.
+  // In a valid block only the early tap 53 of the last group can be
+  // unwritten, so its flag is the only one carried.
   for (genvar j = 0; j < GROUPS; j++) begin : g_group
     for (genvar t = 0; t < DELAY_TAPS; t++) begin : g_tap
       assign tap_sign[DELAY_TAPS*j+t] = tap_code[2*(4*j+3+t)+1];
-      assign tap_mark[DELAY_TAPS*j+t] = tap_written[4*j+3+t];
     end
   end
 
   always_ff @(posedge block_clock) begin
     tap_positive[0] <= tap_sign;
-    tap_present[0] <= tap_mark;
+    last_early_present[0] <= tap_written[TAP_SYMBOLS-1];
+    gain_carried[0] <= gain_negative;
     for (int i = 1; i < TAP_STAGES; i++) begin
       tap_positive[i] <= tap_positive[i-1];
-      tap_present[i] <= tap_present[i-1];
+      last_early_present[i] <= last_early_present[i-1];
+      gain_carried[i] <= gain_carried[i-1];
     end
     state_carried <= {state_carried[STATE_STAGES-2:0], state_negative};
     value_carried <= {value_carried[VALUE_STAGES-2:0], value_negative};
   end
 
   // REGRESSOR TERMS
-  // The regressors of block B and sign(g) of the table active at the copy
-  // advance are all local, so the copy takes them already combined: the
-  // tail sign with the gain sign for each group, the state sign, and for
-  // each group the delay term -sign(e) W for either error sign, where W is
+  // The regressors of block B and sign(g) of the table that its first stage
+  // read are all local, so the copy takes them already combined: the tail
+  // sign with the gain sign for each group, the state sign, and for each
+  // group the delay term -sign(e) W for either error sign, where W is
   // sign(g) (sign(d_late) + sign(d_centre) + 8 sign(d_early)) over the
   // present taps, from -10 to 10. Both terms are kept with a bias of 16,
   // so the error only selects between two unsigned values.
   localparam int TERM_BIAS = 16;
 
-  logic block_alive;
+  logic block_valid;
+  logic block_gain_negative;
   logic [GROUPS-1:0] tail_gain_negative;
-  logic block_state_negative;
   logic [GROUPS-1:0][WEIGHT_WIDTH-1:0] term_error_negative;
   logic [GROUPS-1:0][WEIGHT_WIDTH-1:0] term_error_positive;
 
-  assign block_alive = alive[TAP_STAGES-1];
-  assign tail_gain_negative = (value_carried[VALUE_STAGES-1] & {GROUPS{block_alive}}) ^ {GROUPS{gain_negative}};
-  assign block_state_negative = state_carried[STATE_STAGES-1] && block_alive;
+  assign block_valid = regressor_valid[TAP_STAGES-1];
+  assign block_gain_negative = gain_carried[TAP_STAGES-1];
+  assign tail_gain_negative = value_carried[VALUE_STAGES-1] ^ {GROUPS{block_gain_negative}};
 
   for (genvar j = 0; j < GROUPS; j++) begin : g_weight
-    logic [DELAY_TAPS-1:0] present;
+    logic early_present;
     logic [DELAY_TAPS-1:0] negative;
     logic signed [WEIGHT_WIDTH-1:0] near_late;
     logic signed [WEIGHT_WIDTH-1:0] near_centre;
     logic signed [WEIGHT_WIDTH-1:0] early;
     logic signed [WEIGHT_WIDTH-1:0] weight;
-    assign present = tap_present[TAP_STAGES-1][DELAY_TAPS*j+:DELAY_TAPS] & {DELAY_TAPS{block_alive}};
-    assign negative = ~tap_positive[TAP_STAGES-1][DELAY_TAPS*j+:DELAY_TAPS] ^ {DELAY_TAPS{gain_negative}};
-    assign near_late = !present[0] ? '0 : negative[0] ? -WEIGHT_WIDTH'(1) : WEIGHT_WIDTH'(1);
-    assign near_centre = !present[1] ? '0 : negative[1] ? -WEIGHT_WIDTH'(1) : WEIGHT_WIDTH'(1);
-    assign early = !present[2] ? '0 : negative[2] ? -WEIGHT_WIDTH'(EARLY_WEIGHT) : WEIGHT_WIDTH'(EARLY_WEIGHT);
+    if (j == GROUPS - 1) begin : g_last
+      assign early_present = last_early_present[TAP_STAGES-1];
+    end else begin : g_inner
+      assign early_present = 1'b1;
+    end
+    assign negative = ~tap_positive[TAP_STAGES-1][DELAY_TAPS*j+:DELAY_TAPS] ^ {DELAY_TAPS{block_gain_negative}};
+    assign near_late = negative[0] ? -WEIGHT_WIDTH'(1) : WEIGHT_WIDTH'(1);
+    assign near_centre = negative[1] ? -WEIGHT_WIDTH'(1) : WEIGHT_WIDTH'(1);
+    assign early = !early_present ? '0 : negative[2] ? -WEIGHT_WIDTH'(EARLY_WEIGHT) : WEIGHT_WIDTH'(EARLY_WEIGHT);
     assign weight = near_late + near_centre + early;
     assign term_error_negative[j] = WEIGHT_WIDTH'(TERM_BIAS) + weight;
     assign term_error_positive[j] = WEIGHT_WIDTH'(TERM_BIAS) - weight;
@@ -127,7 +131,8 @@ module section_adapt
 
   // COPY, B + 1
   // The error signs come from the slice registers in the north band, so
-  // they get a cycle of their own into the section.
+  // they get a cycle of their own into the section. A block without the
+  // regressor-valid flag gives an invalid copy.
   logic copy_valid;
   logic copy_last;
   logic [SYMBOLS-1:0] copy_error;
@@ -141,15 +146,15 @@ module section_adapt
       copy_valid <= 1'b0;
       copy_last <= 1'b0;
     end else begin
-      copy_valid <= started;
-      copy_last <= started && period_end;
+      copy_valid <= block_valid;
+      copy_last <= block_valid && period_end;
     end
   end
 
   always_ff @(posedge block_clock) begin
     copy_error <= error_negative;
     copy_tail_gain_negative <= tail_gain_negative;
-    copy_state_negative <= block_state_negative;
+    copy_state_negative <= state_carried[STATE_STAGES-1];
     copy_term_error_negative <= term_error_negative;
     copy_term_error_positive <= term_error_positive;
   end
@@ -163,27 +168,38 @@ module section_adapt
   localparam int ROW_WIDTH = COUNT_WIDTH + 1;
   localparam int ROWS = GROUPS + 1;
   localparam int LEVELS = 6;
-  localparam int LEVEL_ROWS [LEVELS+1] = '{14, 10, 7, 5, 4, 3, 2};
 
   typedef logic [ROW_WIDTH-1:0] row;
   typedef row [ROWS-1:0] rows;
   typedef row [1:0] row_pair;
+
+  // Rows before a level: 14, 10, 7, 5, 4, 3 and 2 after the last.
+  function automatic int level_rows(input int level);
+    int count;
+    count = ROWS;
+    for (int l = 0; l < level; l++) begin
+      count = 2 * (count / 3) + count % 3;
+    end
+    return count;
+  endfunction
 
   // Rows reduced three to two by full adders, level by level.
   function automatic row_pair carry_save(input rows terms);
     rows current;
     rows next;
     row_pair result;
+    int inputs;
     current = terms;
     for (int level = 0; level < LEVELS; level++) begin
+      inputs = level_rows(level);
       next = '0;
-      for (int i = 0; i < LEVEL_ROWS[level] / 3; i++) begin
+      for (int i = 0; i < inputs / 3; i++) begin
         next[2*i] = current[3*i] ^ current[3*i+1] ^ current[3*i+2];
         next[2*i+1] = ((current[3*i] & current[3*i+1]) | (current[3*i] & current[3*i+2])
           | (current[3*i+1] & current[3*i+2])) << 1;
       end
-      for (int i = 3 * (LEVEL_ROWS[level] / 3); i < LEVEL_ROWS[level]; i++) begin
-        next[i - LEVEL_ROWS[level] / 3] = current[i];
+      for (int i = 3 * (inputs / 3); i < inputs; i++) begin
+        next[i - inputs / 3] = current[i];
       end
       current = next;
     end
@@ -334,7 +350,8 @@ module section_adapt
   end
 
   // STEP, B + 4
-  // A pending step is lost at an advance where adaptation is off.
+  // A pending step is lost at an advance where adaptation is off or a
+  // restart is marked.
   logic stepping;
 
   assign stepping = on && step_pending;

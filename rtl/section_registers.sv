@@ -22,6 +22,7 @@ module section_registers
   input  logic                           delay_down,
   input  logic                           powers_busy,
   output logic                           enable,
+  output logic                           restart,
   output logic signed [GAIN_WIDTH-1:0]   gain,
   output logic [DECAY_WIDTH-1:0]         decay,
   output logic [DELAY_WIDTH-1:0]         delay,
@@ -65,6 +66,20 @@ module section_registers
       freeze <= write_data[3:1];
       gain_step <= write_data[10:8] == 3'd0 ? 3'd1 : write_data[10:8];
       decay_step <= write_data[14:12];
+    end
+  end
+
+  // RESTART MARK
+  // A write of SEC_CTRL or of a parameter marks the adaptation for restart,
+  // and the next advance at a later edge clears its four stages. A write at
+  // the same edge as an advance leaves that advance alone.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      restart <= 1'b0;
+    end else if (write_ctrl || write_delay || write_decay || write_gain) begin
+      restart <= 1'b1;
+    end else if (advance) begin
+      restart <= 1'b0;
     end
   end
 

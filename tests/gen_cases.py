@@ -20,20 +20,23 @@ LANES = mm.NUM_LANES
 # meta.hex holds five words in every case:
 #   0 blocks N per lane, 1 resume block K, 2 writes in setup.hex,
 #   3 checks in final.hex, 4 entries in corr.hex.
-# correlator_change adds three words:
+# correlator_change adds the writes of a pause:
 #   5 pause block P: the bench stops in_valid after block P - 1 has been sent,
-#     waits for every lane to be idle, performs one AHB write, waits at least
-#     30 clk cycles after its response and sends blocks P to N - 1,
-#   6 address of that write, 7 its data.
+#     waits for every lane to be idle, performs the AHB writes in order, waits
+#     at least 30 clk cycles after the last response and sends blocks P to
+#     N - 1,
+#   6 and 7 address and data of the first write, 8 and 9 of the second, and
+#     so on.
 
 
 # CHANNEL
 
-def channel(seed, blocks, tails, noise=1.0):
+def channel(seed, blocks, tails, noise=1.0, offset=0.0):
     """Equalized 8-bit samples of one lane: PAM4 symbols at 32 LSB per unit
     level, reflection tails r(i) = g sum_m a^m d(i - D - m) with g in LSB per
-    unit level, Gaussian noise of the given LSB deviation. The line runs
-    before block 0, so the first blocks already carry tails."""
+    unit level, a constant offset and Gaussian noise of the given LSB
+    deviation. The line runs before block 0, so the first blocks already
+    carry tails."""
     rng = np.random.default_rng(seed)
     preroll = 4096
     length = blocks * mm.SYMBOLS + preroll
@@ -48,6 +51,7 @@ def channel(seed, blocks, tails, noise=1.0):
             value *= decay
         tail = np.convolve(symbols, np.array(kernel, dtype=np.int64))[:length - delay]
         total[delay:] += tail
+    total += round(offset * 4096.0)
     total += np.round(rng.normal(0.0, noise * 4096.0, size=length)).astype(np.int64)
     samples = np.clip((total + 2048) >> 12, -128, 127)[preroll:]
     return samples.reshape(blocks, mm.SYMBOLS).tolist()
@@ -298,13 +302,62 @@ def case_correlator(sections):
     return Case("correlator", blocks, inputs, setup, correlator=True)
 
 
+def offset_lane(seed, blocks, biased, positive=()):
+    """Decisions with no tail and no noise, and errors of exactly +-3 LSB
+    while the correction of a section with |g| <= 13 and a = 0 stays within
+    +-2 LSB. In the biased blocks every error is +3, and in the others each
+    group has two of +3 and two of -3, so their gain and decay contributions
+    are zero. The positive blocks take only the levels +1 and +3."""
+    rng = np.random.default_rng(seed)
+    inputs = []
+    for block in range(blocks):
+        decisions = rng.choice(np.array([-3, -1, 1, 3]), size=mm.SYMBOLS)
+        if block in positive:
+            decisions = np.abs(decisions)
+        if block in biased:
+            errors = [3] * mm.SYMBOLS
+        else:
+            errors = []
+            for _ in range(mm.GROUPS):
+                errors += [int(e) for e in rng.permutation([3, 3, -3, -3])]
+        inputs.append([32 * int(d) + e for d, e in zip(decisions, errors)])
+    return inputs
+
+
 def case_correlator_change(sections):
+    """At the pause before block 256 the correlator moves to a new lane and
+    phase, and four lanes take section writes with adaptation on at N = 7.
+    Lane 0 has no tail and a +3 LSB error bias. Its section 0, disabled
+    until the pause, has blocks 256 to 260 in flight with the cleared
+    pipeline, and from block 261 its errors are balanced, so its gain and
+    decay must not step at 387. Lanes 2 and 3 rewrite the gain and the delay
+    of section 0 after block 255 ended a period, which loses the step at
+    259. Lane 4 has balanced errors except in blocks 295 to 300, which are
+    copied after the table swap of a gain written from -11 to +11. Their
+    tails see only positive decisions, so their gain counts, +312 with
+    sign(g) of the old table, alone decide the step at 387."""
     rng = np.random.default_rng(7100)
-    blocks = 300
+    blocks = 400
+    pause_block = 256
     first_lane, second_lane, feed_delay = 1, 6, 800
+    biased, gain_lane, delay_lane, sign_lane = 0, 2, 3, 4
+    swap = pause_block + mm.POWERS_LATENCY
     inputs = []
     setup = []
+    written = {}
     for lane in range(LANES):
+        if lane == biased:
+            inputs.append(offset_lane(7000 + lane, blocks, range(pause_block + 5)))
+            setup += [(lane_address(lane, mm.LANE_CTRL), 0x107)]
+            setup += section_setup(lane, 0, 1000, 0, 11, control=0x108)
+            continue
+        if lane == sign_lane:
+            # the decisions that blocks swap - 1 to swap + 4 see at D = 1,000
+            seen = range((52 * (swap - 1) - 1000) // 52, (52 * (swap + 4) + 51 - 1000) // 52 + 1)
+            inputs.append(offset_lane(7000 + lane, blocks, range(swap - 1, swap + 5), seen))
+            setup += [(lane_address(lane, mm.LANE_CTRL), 0x107)]
+            setup += section_setup(lane, 0, 1000, 0, -11, control=0x10D)
+            continue
         if lane == first_lane:
             tails = [(feed_delay + 10, 1.2, 0.5), (1500, 0.6, 0.9), (2100, -0.6, 0.9), (2900, 0.4, 0.9)]
         elif lane == second_lane:
@@ -312,10 +365,21 @@ def case_correlator_change(sections):
                      (2000, 0.6, 0.9), (2800, -0.5, 0.9)]
         else:
             tails = random_tails(rng)
-            setup += tracking_setup(rng, lane, tails, sections)
+            writes = tracking_setup(rng, lane, tails, sections)
+            setup += writes
+            written[lane] = dict(writes)
         inputs.append(channel(7000 + lane, blocks, tails))
     setup += [(mm.CORR_DELAY, feed_delay), (mm.CORR_CTRL, correlator_control(first_lane, 0, 8))]
-    pause = (160, mm.CORR_CTRL, correlator_control(second_lane, 1, 7))
+    gain_address = section_address(gain_lane, 0, mm.SEC_GAIN)
+    delay_address = section_address(delay_lane, 0, mm.SEC_DELAY)
+    sign_address = section_address(sign_lane, 0, mm.SEC_GAIN)
+    pause = (pause_block, [
+        (mm.CORR_CTRL, correlator_control(second_lane, 1, 7)),
+        (section_address(biased, 0, mm.SEC_CTRL), 0x109),
+        (gain_address, written[gain_lane][gain_address]),
+        (delay_address, written[delay_lane][delay_address]),
+        (sign_address, 11),
+    ])
     return Case("correlator_change", blocks, inputs, setup, pause=pause, correlator=True)
 
 
@@ -479,8 +543,9 @@ def run_blocks(chip, case, first, last, pause=None):
     outputs = [[] for _ in range(LANES)]
     for block in range(first, last):
         if pause is not None and block == pause[0]:
-            if not chip.write(pause[1], pause[2]):
-                raise ValueError("pause write is not mapped")
+            for address, data in pause[1]:
+                if not chip.write(address, data):
+                    raise ValueError(f"pause write to {address:#06x} is not mapped")
         results = chip.step([case.inputs[lane][block] for lane in range(LANES)])
         for lane in range(LANES):
             outputs[lane].append(results[lane])
@@ -544,7 +609,7 @@ def write_case(case, sections, folder):
     folder.mkdir(parents=True, exist_ok=True)
     meta = [case.blocks, case.resume, len(case.setup), len(checks), len(counters)]
     if case.pause is not None:
-        meta += list(case.pause)
+        meta += [case.pause[0]] + [word for pair in case.pause[1] for word in pair]
     write_words(folder / "meta.hex", meta)
     write_words(folder / "setup.hex", [word for pair in case.setup for word in pair])
     write_words(folder / "final.hex", [word for pair in checks for word in pair])
@@ -557,9 +622,11 @@ def write_case(case, sections, folder):
             write_blocks(folder / f"out2_{lane}.hex", resumed[lane])
 
 
-def generate(target):
+def generate(target, names=None):
     sections = mm.num_sections_from_package(PACKAGE)
     for case in all_cases(sections):
+        if names and case.name not in names:
+            continue
         start = time.time()
         write_case(case, sections, target / case.name)
         size = sum(path.stat().st_size for path in (target / case.name).iterdir())
@@ -585,20 +652,26 @@ def compare(reference, candidate):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--check", action="store_true",
-                        help="regenerate into a temporary folder and compare with tests/cases")
+                        help="regenerate into a temporary folder and compare with the output folder")
+    parser.add_argument("--output", type=Path, default=CASES_DIR,
+                        help="folder of the cases (tests/cases when absent)")
+    parser.add_argument("--case", action="append", help="generate only this case (repeatable)")
     args = parser.parse_args()
     if not args.check:
-        generate(CASES_DIR)
+        generate(args.output, args.case)
         return 0
-    if not CASES_DIR.is_dir():
-        print(f"FAIL: {CASES_DIR} does not exist")
+    if args.case:
+        print("FAIL: --check compares the whole set and takes no --case")
+        return 1
+    if not args.output.is_dir():
+        print(f"FAIL: {args.output} does not exist")
         return 1
     with tempfile.TemporaryDirectory() as folder:
         generate(Path(folder))
-        differences = compare(CASES_DIR, Path(folder))
+        differences = compare(args.output, Path(folder))
     for line in differences:
         print(line)
-    print("FAIL" if differences else "PASS: tests/cases matches the generator")
+    print("FAIL" if differences else f"PASS: {args.output} matches the generator")
     return 1 if differences else 0
 
 

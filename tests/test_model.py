@@ -136,10 +136,11 @@ def plain_lane(samples, settings, latency, loop, adapt=None):
     products that of advance B - 3, and block B reads with the delay that
     stands before advance B - 7. A parameter that changes at edge X is
     captured at X + 1 and its table is active from advance X + 1 + latency.
-    With adapt = (N, control, step_after), block B is counted with sign(g)
-    of the table of advance B + 1, and the step for the last block of a
-    period is at the advance of that block plus step_after. Returns the
-    outputs and the parameters after every advance."""
+    With adapt = (N, control, step_after, gain_advance, all_blocks), block B
+    is counted with sign(g) of the table of advance B + gain_advance, and
+    only if its 52 centre taps are written unless all_blocks is set. The
+    step for the last block of a period is at the advance of that block plus
+    step_after. Returns the outputs and the parameters after every advance."""
     reset = plain_table(1, 0)
     # parameter changes by edge, with the setup writes before every edge
     changes = [[(-mm.POWERS_LATENCY, (gain, decay, delay))] for delay, decay, gain in settings]
@@ -183,7 +184,8 @@ def plain_lane(samples, settings, latency, loop, adapt=None):
             values = [((powers3[j + 1] * state[s][block]) >> 12) + sums[j] for j in range(mm.GROUPS)]
             for j in range(mm.GROUPS):
                 totals[j] += values[j]
-            regressors.append((values, state[s][block], tap))
+            written = all(tap(m) is not None for m in range(1, mm.SYMBOLS + 1))
+            regressors.append((values, state[s][block], tap, written))
         correction = [mm.sat((total + 32) >> 6, 10) for total in totals]
         out = []
         errors = []
@@ -194,11 +196,12 @@ def plain_lane(samples, settings, latency, loop, adapt=None):
             out.append(mm.sat(v, 8))
         outputs.append(out)
         if adapt is not None:
-            period_log2, control, step_after = adapt
-            for s, (values, block_state, tap) in enumerate(regressors):
-                gain = table_at(s, block + 1)[2]
-                parts = plain_contribution(errors, gain, values, block_state, tap)
-                counts[s] = tuple(mm.sat(c + p, 16) for c, p in zip(counts[s], parts))
+            period_log2, control, step_after, gain_advance, all_blocks = adapt
+            for s, (values, block_state, tap, written) in enumerate(regressors):
+                if written or all_blocks:
+                    gain = table_at(s, block + gain_advance)[2]
+                    parts = plain_contribution(errors, gain, values, block_state, tap)
+                    counts[s] = tuple(mm.sat(c + p, 16) for c, p in zip(counts[s], parts))
                 if (block + 1) % (1 << period_log2) == 0:
                     edge = block + step_after
                     stepped = plain_step(changes[s][-1][1], counts[s], control, settings[s][0])
@@ -255,7 +258,7 @@ ADAPT_SETUPS = [
 ]
 
 
-def check_adaptation_timing(step_after, latency):
+def check_adaptation_timing(step_after, latency, gain_advance=-5, all_blocks=False):
     period_log2 = 7
     blocks = 5 * (1 << period_log2) + 8
     steps = 0
@@ -263,7 +266,7 @@ def check_adaptation_timing(step_after, latency):
         samples = channel(9050 + seed, blocks, [(d, g, a) for d, a, g in tails])
         model, model_parameters = run_settings(samples, settings, 0x100 | period_log2)
         plain, plain_parameters = plain_lane(samples, settings, latency, one_floor,
-                                             (period_log2, 0x101, step_after))
+                                             (period_log2, 0x101, step_after, gain_advance, all_blocks))
         for block in range(blocks):
             assert model_parameters[block] == [tuple(p) for p in plain_parameters[block]], \
                 f"parameters after advance {block}: {model_parameters[block]}, " \
@@ -331,6 +334,14 @@ def parameter_changes(section_type, switches, blocks=270):
     """Advances after which section 0's parameters differ from those before.
     switches maps a block to the LANE_CTRL and SEC_CTRL words written before
     its advance."""
+    writes = {block: [(mm.LANE_CTRL, lane_control), (mm.SEC_BASE + mm.SEC_CTRL, section_control)]
+              for block, (lane_control, section_control) in switches.items()}
+    return changes_after_writes(section_type, writes, blocks)
+
+
+def changes_after_writes(section_type, writes, blocks=270):
+    """Advances after which section 0's parameters differ from those before.
+    writes maps a block to the register writes made before its advance."""
     tails = [(900, -2.0, 0.92), (1500, 1.2, 0.9), (2300, -0.8, 0.85), (3000, 0.4, 0.8)]
     samples = channel(9150, blocks, tails)
     lane = mm.Lane(4, section_type=section_type)
@@ -342,10 +353,8 @@ def parameter_changes(section_type, switches, blocks=270):
     section = lane.sections[0]
     changed = []
     for block, block_samples in enumerate(samples):
-        if block in switches:
-            lane_control, section_control = switches[block]
-            lane.write(mm.LANE_CTRL, lane_control)
-            lane.write(mm.SEC_BASE + mm.SEC_CTRL, section_control)
+        for offset, value in writes.get(block, []):
+            assert lane.write(offset, value)
         before = (section.gain, section.decay, section.delay)
         lane.step(block_samples)
         if (section.gain, section.decay, section.delay) != before:
@@ -369,6 +378,169 @@ def check_adaptation_clear(section_type):
     changed = parameter_changes(section_type, {132: off, 133: on})
     assert changed == [131, 259], f"switched off after the step: changes after {changed}"
     return "pending step lost when switched off, next step at advance 259"
+
+
+# PARAMETER WRITE WITH A STEP PENDING
+
+class NoRestartSection(mm.Section):
+    """A parameter write that leaves the adaptation stages running."""
+
+    def mark_restart(self):
+        pass
+
+
+def check_write_restart(section_type):
+    """Period 128 with the step of block 127 at advance 131. A write of a
+    section parameter before the advance of the copy (128), the
+    contribution, the count or the step (131) loses that step, and the write
+    takes effect unchanged. A write after the step, or of a lane register,
+    leaves it."""
+    base = mm.SEC_BASE
+    for field, value, name in ((mm.SEC_GAIN, 101, "gain"), (mm.SEC_DELAY, 1000, "delay"),
+                               (mm.SEC_DECAY, 3600, "decay"), (mm.SEC_CTRL, 0x401, "control")):
+        for block in (128, 129, 130, 131):
+            changed = changes_after_writes(section_type, {block: [(base + field, value)]})
+            assert changed == [259], f"{name} written before advance {block}: changes after {changed}"
+        changed = changes_after_writes(section_type, {132: [(base + field, value)]})
+        assert changed == [131, 259], f"{name} written after the step: changes after {changed}"
+    for offset, value in ((mm.LANE_CTRL, 0x107), (mm.DECAY_MIN, 0), (mm.DECAY_MAX, 4064)):
+        changed = changes_after_writes(section_type, {131: [(offset, value)]})
+        assert changed == [131, 259], f"lane register {offset:#x} written: changes after {changed}"
+    # the written value stands through the lost step
+    lane = mm.Lane(4, section_type=section_type)
+    tails = [(900, -2.0, 0.92), (1500, 1.2, 0.9), (2300, -0.8, 0.85), (3000, 0.4, 0.8)]
+    samples = channel(9150, 140, tails)
+    lane.write(mm.SEC_BASE + mm.SEC_DELAY, 902)
+    lane.write(mm.SEC_BASE + mm.SEC_DECAY, 3700)
+    lane.write(mm.SEC_BASE + mm.SEC_CTRL, 0x401)
+    lane.write(mm.LANE_CTRL, 0x107)
+    for block, block_samples in enumerate(samples):
+        if block == 131:
+            lane.write(mm.SEC_BASE + mm.SEC_GAIN, 101)
+        lane.step(block_samples)
+    gain = lane.read(mm.SEC_BASE + mm.SEC_GAIN)
+    assert gain == 101, f"gain {gain} after advance 139, 101 written before advance 131"
+    return "step lost after a gain, delay, decay or control write, kept after lane writes"
+
+
+# SECTION ENABLED IN MID-TRAFFIC
+
+class NoValidFlagSection(mm.Section):
+    """Every copy valid, as before the regressor-valid flag."""
+
+    def adapt(self, copy_valid, errors_negative, last):
+        self.c2_valid = True
+        super().adapt(copy_valid, errors_negative, last)
+
+
+def check_enable_mid_traffic(section_type):
+    """A lane with no tail and an error sign bias of +-3 LSB, adaptation on
+    at N = 7, section 0 disabled with gain 41 until before block 124. The
+    write restarts the counts there, and blocks 124 to 127, the last of the
+    period, carry the cleared regressors of the disabled pipeline. None may
+    count, so nothing steps before the period that ends at block 255."""
+    for offset in (3.0, -3.0):
+        samples = channel(9600, 250, [], offset=offset)
+        lane = mm.Lane(4, section_type=section_type)
+        lane.write(mm.LANE_CTRL, 0x107)
+        lane.write(mm.SEC_BASE + mm.SEC_DELAY, 1000)
+        lane.write(mm.SEC_BASE + mm.SEC_DECAY, 3700)
+        lane.write(mm.SEC_BASE + mm.SEC_GAIN, 41)
+        lane.write(mm.SEC_BASE + mm.SEC_CTRL, 0x100)
+        section = lane.sections[0]
+        for block, block_samples in enumerate(samples):
+            if block == 124:
+                lane.write(mm.SEC_BASE + mm.SEC_CTRL, 0x101)
+            lane.step(block_samples)
+            parameters = (section.gain, section.decay, section.delay)
+            assert parameters == (41, 3700, 1000), \
+                f"offset {offset:+} LSB: parameters {parameters} after advance {block}"
+    return "no step from the cleared pipeline at +-3 LSB offset"
+
+
+# GAIN WRITTEN THROUGH ZERO
+
+class CopyTableGainSection(mm.Section):
+    """sign(g) of the table active at the copy advance."""
+
+    def adapt(self, copy_valid, errors_negative, last):
+        self.c2_gain = self.powers.active.gain
+        super().adapt(copy_valid, errors_negative, last)
+
+
+def check_gain_through_zero(section_type):
+    """Gain -41 written to +41 before block 200 with adaptation on. The
+    capture is at advance 200 and the new table is read from advance 240, so
+    blocks 239 to 244 are copied after the swap with t_B formed from the old
+    table. The final gain count of the period ending at block 255 must equal
+    the direct sum over blocks 200 to 255 with sign(g) of the table that each
+    block's first stage read."""
+    tails = [(900, -0.6, 0.92), (1500, 1.2, 0.9), (2300, -0.8, 0.85), (3000, 0.4, 0.8)]
+    samples = channel(9700, 259, tails)
+    lane = mm.Lane(4, section_type=section_type)
+    lane.write(mm.LANE_CTRL, 0x107)
+    lane.write(mm.SEC_BASE + mm.SEC_DELAY, 902)
+    lane.write(mm.SEC_BASE + mm.SEC_DECAY, 3700)
+    lane.write(mm.SEC_BASE + mm.SEC_GAIN, (-41) & 0xFFFFFFFF)
+    lane.write(mm.SEC_BASE + mm.SEC_CTRL, 0x101)
+    section = lane.sections[0]
+    table_gain = {}
+    values = {}
+    errors = {}
+    for block, block_samples in enumerate(samples):
+        if block == 200:
+            lane.write(mm.SEC_BASE + mm.SEC_GAIN, 41)
+        table_gain[block] = section.powers.active.gain
+        lane.step(block_samples)
+        values[block + 2] = (list(section.s4_values), section.s4_state)
+        errors[block] = list(lane.errors_register)
+    swap = [table_gain[a] for a in (239, 240)]
+    assert swap[0] < 0 < swap[1], f"table gains {swap} at advances 239 and 240"
+    expected = 0
+    for block in range(200, 256):
+        e = [-1 if negative else 1 for negative in errors[block]]
+        g = mm.sign(table_gain[block - 5])
+        expected += sum(e[k] * mm.sign(values[block][0][k >> 2]) * g for k in range(mm.SYMBOLS))
+    assert section.final_gain == expected, \
+        f"final gain count {section.final_gain}, direct sum {expected}"
+    return f"final gain count {expected} over blocks 200 to 255"
+
+
+# BUSY BIT AND FIRST USE OF A NEW TABLE
+
+def busy_run(samples, write):
+    lane = mm.Lane(4)
+    base = mm.SEC_BASE
+    lane.write(base + mm.SEC_DELAY, 1000)
+    lane.write(base + mm.SEC_DECAY, 3700)
+    lane.write(base + mm.SEC_GAIN, 400)
+    lane.write(base + mm.SEC_CTRL, 0x101)
+    outputs = []
+    busy = []
+    for block, block_samples in enumerate(samples):
+        if block == 100 and write is not None:
+            lane.write(base + write[0], write[1])
+        outputs.append(lane.step(block_samples))
+        busy.append(lane.read(base + mm.SEC_STATUS))
+    return outputs, busy
+
+
+def check_busy(decay_first, gain_first):
+    """A write before block 100 is captured at its advance, so SEC_STATUS[0]
+    reads one after advances 100 to 138 and zero from advance A = 139. The
+    interface note gives block A + 4 as the first corrected with a new
+    decay and A + 6 with a new gain."""
+    samples = channel(9800, 200, [(1000, 6.0, 0.9)])
+    reference, _ = busy_run(samples, None)
+    for name, write, first in (("decay", (mm.SEC_DECAY, 2600), decay_first),
+                               ("gain", (mm.SEC_GAIN, 70), gain_first)):
+        outputs, busy = busy_run(samples, write)
+        set_after = [block for block in range(50, 200) if busy[block]]
+        assert set_after == list(range(100, 139)), f"{name}: busy after advances {set_after}"
+        differing = [block for block in range(200) if outputs[block] != reference[block]]
+        assert differing and differing[0] == 139 + first, \
+            f"{name}: first block changed {differing[:1]}, expected A + {first} = {139 + first}"
+    return f"busy falls at A = 139, new decay from A + {decay_first}, new gain from A + {gain_first}"
 
 
 # NEGATIVE REFLECTION FROM THE RESET GAIN
@@ -597,9 +769,19 @@ CHECKS = [
      [("step one advance early", (mm.ADAPT_STAGES - 1, mm.POWERS_LATENCY)),
       ("step at the advance after the period", (1, mm.POWERS_LATENCY)),
       ("step one advance late", (mm.ADAPT_STAGES + 1, mm.POWERS_LATENCY)),
-      ("table active one advance early", (mm.ADAPT_STAGES, mm.POWERS_LATENCY - 1))]),
+      ("table active one advance early", (mm.ADAPT_STAGES, mm.POWERS_LATENCY - 1)),
+      ("sign(g) of the table at the copy advance", (mm.ADAPT_STAGES, mm.POWERS_LATENCY, 1)),
+      ("blocks with unwritten taps counted", (mm.ADAPT_STAGES, mm.POWERS_LATENCY, -5, True))]),
     ("adaptation switched off with a step pending", check_adaptation_clear, (mm.Section,),
      [("clear keeps the pending step", (KeepPendingSection,))]),
+    ("parameter write restarts adaptation", check_write_restart, (mm.Section,),
+     [("write leaves the stages running", (NoRestartSection,))]),
+    ("section enabled in mid-traffic", check_enable_mid_traffic, (mm.Section,),
+     [("every copy valid", (NoValidFlagSection,))]),
+    ("gain written through zero", check_gain_through_zero, (mm.Section,),
+     [("sign(g) of the table at the copy advance", (CopyTableGainSection,))]),
+    ("busy bit and first use of a new table", check_busy, (4, 6),
+     [("five blocks after busy falls for both", (5, 5))]),
     ("negative reflection from reset gain", check_negative_reflection, (mm.Section,),
      [("gain regressor without sign(g)", (UnsignedGainSection,))]),
     ("unwritten history", check_unwritten, (mm.Lane,),
