@@ -94,6 +94,7 @@ lane-report: lane-place
 	$(LANE_OPENROAD) -python $(PROJECT)/flow/lane/unit_cells.py $(LANE_PLACED) > $(LANE_BUILD)/placed_cells.rpt
 	$(LANE_OPENROAD) -python $(PROJECT)/scripts/check_floorplan.py $(LANE_PLACED) $(LANE_CONFIG) \
 		> $(LANE_BUILD)/placed_floorplan.rpt
+	$(LANE_OPENROAD) -python $(PROJECT)/scripts/vt_share.py $(LANE_PLACED) 15 > $(LANE_BUILD)/placed_vt.rpt
 
 lane-picture: lane-place
 	$(LANE_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/lane/picture.tcl RUN_LOG_NAME_STEM=picture \

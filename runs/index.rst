@@ -68,3 +68,73 @@ tree. A dash means the stage was not reached or the figure does not apply.
      - 
      - 10 runs pass, 416 symbols per cycle, 145 s of runs
      - bench.rst
+   * - Lane r2, pipelined RTL, placement at 978.8 ps
+     - 98ea36c
+     - detailed placement with setup repair
+     - -15.0
+     - -0.18
+     - not judged
+     - not run
+     - not run
+     - 164,773 cells, core 168.5 x 332.6 um, 42.4% used
+     - lane_pipeline.rst
+   * - Lane r3, placement at 978.8 ps
+     - b7631bd
+     - detailed placement with setup repair
+     - -6.2
+     - -0.06
+     - not judged
+     - not run
+     - not run
+     - 163,101 cells, core 166.3 x 326.2 um, 43.1% used
+     - lane_pipeline.rst
+   * - Lane r3, same database at 941 ps
+     - b7631bd
+     - detailed placement
+     - -44.0
+     - -8.8
+     - not judged
+     - not run
+     - not run
+     - as above
+     - lane_pipeline.rst
+   * - Bench on RTL after the shifter rewrite, both levels
+     - 98ea36c
+     - RTL simulation
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 10 runs pass, 416 symbols per cycle, 19.9 s of runs
+     - bench.rst
+   * - Mutants and coverage, both levels
+     - 9211601
+     - RTL simulation
+     - 
+     - 
+     - 
+     - 
+     - 
+     - see mutants.rst
+     - mutants.rst
+   * - Top trial on the lane r2 views, placement at 978.8 ps
+     - 98ea36c
+     - detailed placement with setup repair
+     - +0.2
+     - 0
+     - not judged
+     - not run
+     - not run
+     - die 1508.1 x 351.8 um, channels 12.096 um (fail)
+     - top_place.rst
+   * - Top on the lane r3 views, placement at 978.8 ps
+     - b7631bd
+     - detailed placement with setup repair
+     - +3.5
+     - 0
+     - not judged
+     - not run
+     - not run
+     - 18,114 own cells, die 1481.8 x 345.3 um, ratio 4.29, channels 10.8 um
+     - top_place.rst

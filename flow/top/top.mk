@@ -115,7 +115,9 @@ top-report: $(TOP_RESULTS)/3_place.odb
 	env TMPDIR=/tmp openroad -no_init -threads 4 -exit -python $(TOP_ROOT)/scripts/check_top_floorplan.py \
 	  $(TOP_RESULTS)/3_place.odb > $(TOP_BUILD)/reports/floorplan_check.rpt 2>&1 \
 	  || { grep "FAIL" $(TOP_BUILD)/reports/floorplan_check.rpt; exit 1; }
-	grep "CHECK" $(TOP_BUILD)/reports/floorplan_check.rpt
+	grep "^check_top_floorplan" $(TOP_BUILD)/reports/floorplan_check.rpt
+	env TMPDIR=/tmp openroad -no_init -threads 4 -exit -python $(TOP_ROOT)/scripts/vt_share.py \
+	  $(TOP_RESULTS)/3_place.odb 15 > $(TOP_BUILD)/reports/vt_share.rpt
 
 top-picture: $(TOP_RESULTS)/3_place.odb
 	env TOP_ODB=$(TOP_RESULTS)/3_place.odb TOP_PICTURE=$(TOP_BUILD)/reports/placed QT_QPA_PLATFORM=offscreen \

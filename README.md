@@ -22,16 +22,18 @@ make ci
 ```
 
 `.ci/run` calls it on a clean checkout. It runs the reference model's
-self-checks, the sign-off command's `lock,design,bench` checks on both levels,
-takes the lane through global placement with the project's checks (constraints,
-placement, supplies, floorplan and scan targets) and `signoff run --early`, and
-synthesizes the top on the lane's placed views for its own early run.
+self-checks and the sign-off command's `lock,design,bench` checks on both
+levels, then two jobs side by side: the `mutants` checks of both levels, and
+the lane through global placement with the project's checks (constraints,
+placement, supplies, floorplan and scan targets) and `signoff run --early`,
+followed by the top's synthesis on the lane's placed views and its own early
+run.
 
 Other targets: `make lane-place`, `make lane-report` and `make lane-picture`
-for the lane, `make top-place` for the top. `python3 tests/gen_cases.py`
-regenerates the vectors in tests/cases/ and `--check` compares them with the
-committed ones; the channel's random streams are those of NumPy 2.4, so the
-check runs outside CI.
+for the lane, `make top-place`, `make top-report` and `make top-picture` for
+the top. `python3 tests/gen_cases.py` regenerates the vectors in tests/cases/
+and `--check` compares them with the committed ones; the channel's random
+streams are those of NumPy 2.4, so the check runs outside CI.
 
 ## Tools
 
@@ -45,51 +47,58 @@ SIGNOFF PASS is signed off.
 
 The design is not signed off. This revision holds the full-size RTL of both
 levels, the reference model and its vectors, the testbench, the constraints,
-and the flows through placement. The figures below come from commit 85e8c27
-(RTL with three sections) and the runs recorded in runs/.
+and the flows through placement. The lane and the top are placed at 978.8 ps
+within 5% of the period. Figures come from the RTL of commit b7631bd and the
+flow of commit 3b7e5ac, in the runs recorded in runs/.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, placed lane at SS | 979 ps (timed at 978.8), within 5% after placement | WNS -819 ps, TNS -835.6 ns | runs/lane_place.rst |
-| ECO trial clock, placed lane | 941 ps reported | WNS -857 ps | runs/lane_place.rst |
+| Core clock, placed lane at SS | 979 ps (timed at 978.8), within 5% after placement | WNS -6.2 ps, TNS -0.06 ns | runs/lane_pipeline.rst |
+| ECO trial clock, placed lane | 941 ps reported | WNS -44.0 ps | runs/lane_pipeline.rst |
+| Core clock, placed top at SS | 979 ps, within 5% after placement | WNS +3.5 ps (hclk +1,450 ps) | runs/top_place.rst |
 | Symbols per cycle, eight lanes | at least 416 | 416 | runs/bench.rst |
-| Lane cells | 26,000 planned (52,000 in the limits) | 178,665 at three sections | runs/lane_synthesis.rst |
-| Top cells, own logic | 14,000 planned (28,000 in the limits) | 18,114 (correlator 16,196), flow synthesis on the placed lane views | runs/lane_synthesis.rst |
+| Bench runs | under 40 s of simulation | 12 runs, about 25 s | runs/mutants.rst |
+| Mutants | 26 of 30, 14 of 20 in control logic | top 27 of 30 and 19 of 20, lane 28 of 30 and 17 of 20 (CI run of 3b7e5ac) | runs/mutants.rst |
+| Coverage | 90% of lines and branches | top 97.5% and 96.1%, lane 98.3% and 96.6% | runs/mutants.rst |
+| Lane cells | 26,000 planned (52,000 in the limits) | 163,101 at three sections | runs/lane_pipeline.rst |
+| Top cells, own logic | 14,000 planned (28,000 in the limits) | 18,114 (correlator 16,196) | runs/top_place.rst |
 | SRAMs | 80 | 64 (8 a lane at three sections) | runs/lane_synthesis.rst |
-| Lane outline | twice as tall as wide, 52% routed | 170.6 x 337.0 um, 48.4% placed | runs/lane_place.rst |
-| Top outline, channels | about 4.5 to 1, channels at most 12 um | not yet measured on the real lane | |
-| SLVT share | at most 15% (base) | not measured | |
+| Lane outline | twice as tall as wide, 52% routed | 170.6 x 330.5 um, 43.1% placed | runs/lane_pipeline.rst |
+| Top outline, channels | about 4.5 to 1, channels at most 12 um | 1481.8 x 345.3 um, 4.29 to 1, channels 10.8 um | runs/top_place.rst |
+| SLVT share | at most 15% (base) | 0% on the placed lane and top (LVT and RVT only, counted on the placed databases) | runs/lane_pipeline.rst |
 | IR drop, DRC, LVS, routing | sign-off | not reached | |
 
 Closed in this revision:
 
 - Specification, interface note, review table and verification plan (doc/).
 - Bit-exact reference model, the case generator and its self-checks.
-- RTL of both levels at full size, with the second review's four cases fixed
-  in the specification and the design.
-- The testbench: ten runs pass bit-exact on the RTL of both levels.
-- Lane floorplan, scan swap and stitch (8 chains of 1,557 flops), power grid
-  and placement, with the floorplan checks passing.
-- ``signoff run --early`` passes (PARTIAL) on the globally placed lane and on
+- RTL of both levels at full size, pipelined for the clock: adaptation over
+  four advances, the loop's product part and the state products in
+  carry-save form over two stages, the powers unit's capture advance, and a
+  lane reset copy per unit.
+- The testbench: twelve runs pass bit-exact on the RTL of both levels in
+  about 25 s, and the mutant and coverage checks pass on both levels.
+- Lane floorplan, scan swap and stitch (8 chains of 1,735 flops), power grid
+  and placement with setup repair, with the floorplan checks passing.
+- The top placed on the lane's placed views, with its floorplan check.
+- `signoff run --early` passes (PARTIAL) on the globally placed lane and on
   the top's synthesized netlist.
-- The top is synthesized on the lane's placed views (18,114 cells of its own).
-  Its placement on the real lane views, outline ratio and channel widths are
-  not yet recorded.
 
 Open, each with its row in signoff/pending where the sign-off command judges it:
 
-- The look-ahead section costs 47,400 cells, so the lane is about seven times
-  its planned size. The section arithmetic needs a cheaper form and a new
-  review.
-- Placed timing misses by 819 ps. The adaptation step, the state products and
-  the loop need more pipeline stages.
-- The bench's runs take 145 s against the 40 s that mutant runs need, so
-  mutants are not in CI yet. Coverage is not measured.
+- The look-ahead section costs about 43,000 cells, so the lane is six times
+  its planned size and the size check fails. The section arithmetic needs a
+  cheaper form and a new review.
+- At 941 ps the placed lane misses by 44 ps, in the powers unit's multiplier,
+  the decay projection and the group sums' first stage.
+- The top's chain 8 crosses between the clk and hclk trees with 116 lockup
+  latches; the scan script needs grouping by clock root.
+- Five lane mutants and four top mutants survive within the bars
+  (runs/mutants.rst).
 - The streams rely on the SRAM holding its output across idle cycles (plan,
   "Lane pipeline").
-- CI takes about 76 minutes on a clean checkout (58 through the lane's early
-  run, 18 for the top's synthesis and early run), against an aim of 20
-  minutes, because lane synthesis and global placement take about 20 minutes
-  each at this size.
+- CI takes over an hour on a clean checkout against an aim of 20 minutes,
+  because lane synthesis and global placement take about 20 and 15 minutes at
+  this size.
 - Nothing is routed. Clock trees, hand-off views and sign-off of layouts are
   the next revision's work.
