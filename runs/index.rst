@@ -138,3 +138,33 @@ tree. A dash means the stage was not reached or the figure does not apply.
      - not run
      - 18,114 own cells, die 1481.8 x 345.3 um, ratio 4.29, channels 10.8 um
      - top_place.rst
+   * - Lane r4, review fixes, placement at 978.8 ps
+     - 399ec09
+     - detailed placement with setup repair
+     - -3.7
+     - -0.01
+     - not judged
+     - not run
+     - not run
+     - 160,521 cells, core 164.2 x 324.0 um, 43.0% used
+     - lane_pipeline.rst
+   * - Lane r4, same database at 941 ps
+     - 399ec09
+     - detailed placement
+     - -41.5
+     - -9.9
+     - not judged
+     - not run
+     - not run
+     - as above
+     - lane_pipeline.rst
+   * - Top on the lane r4 views, placement at 978.8 ps
+     - 399ec09
+     - detailed placement with setup repair
+     - -3.2
+     - 
+     - not judged
+     - not run
+     - not run
+     - 18,114 own cells, die 1467.5 x 343.2 um, ratio 4.28, channels 11.2 um
+     - top_place.rst

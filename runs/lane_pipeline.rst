@@ -35,7 +35,11 @@ ahead of the step. The outline's growth allowance went from 24% to 20%,
 because run r2 placed with no growth over the scan netlist and its 24.5% of
 room failed the floorplan check.
 
-Both runs end placement with one round of setup repair on the legalized
+Run r4 is the revision after the review of the pipelined revision (commit
+399ec09: a regressor-valid flag per block, a restart of adaptation on a
+parameter write, the table sign carried with each block), with the same flow.
+
+Every run ends placement with one round of setup repair on the legalized
 placement (``flow/lane/detail_place_post.tcl``).
 
 Runs
@@ -64,6 +68,19 @@ Run r3, commit b7631bd with the 20% allowance:
    PLACED TIMING, clk at 978.8 ps ... tns max -57.74  wns max -6.21
    PLACED TIMING, clk at 941 ps ... tns max -8833.48  wns max -44.01
    pass: chain lengths 1735 to 1736
+   FLOORPLAN CHECK PASSED
+
+Run r4, commit 399ec09 with the flow of commit 4b37224:
+
+::
+
+   total  160521 cells  13317 flops  20135.4 um2  8 macros   (synthesis)
+   core 164.16 x 324.00 um, utilization 43.0%, room for 22.7% cell growth to 52%
+   [INFO RSZ-0094] Found 132 endpoints with setup violations.
+   Took 240 seconds: repair_timing -repair_tns 100 -setup -verbose
+   PLACED TIMING, clk at 978.8 ps ... tns max -13.34  wns max -3.71
+   PLACED TIMING, clk at 941 ps ... tns max -9899.85  wns max -41.51
+   pass: chain lengths 1642 to 1642
    FLOORPLAN CHECK PASSED
 
 .. list-table::
@@ -97,19 +114,26 @@ Run r3, commit b7631bd with the 20% allowance:
      - -6.2 ps
      - -0.06 ns
      - -44.0 ps
+   * - r4
+     - 399ec09
+     - 160,521
+     - 168.48 x 328.32
+     - -3.7 ps
+     - -0.01 ns
+     - -41.5 ps
 
 The lane now meets the milestone's bound of 5% of the period (-49 ps) at
-978.8 ps. At 941 ps it misses by 44 ps on the same database, which was
+978.8 ps. At 941 ps run r4 misses by 41.5 ps on the same database, which was
 repaired for 978.8 ps only.
 
 What is left
 ------------
 
-- The 21 failing endpoints at 978.8 ps are the powers unit's multiplier (a
-  12 by 13 bit product from a step register through the operand select),
-  the decay projection against the lane's DECAY_MIN register, and one tap of a
-  stream into the group sums. At 941 ps the same paths fail, with the group
-  sums' first stage the largest group (139 endpoints). The powers unit can
+- The 7 failing endpoints of run r4 at 978.8 ps are all in the powers unit's
+  multiplier (a 12 by 13 bit product from a step register through the operand
+  select). At 941 ps it fails on 621 endpoints, led by the same multiplier,
+  the group sums' first stage (stream taps into the compression, 120
+  endpoints) and the section values into the correction register. The powers unit can
   take two advances a step if the ECO needs it, which changes its latency in
   the specification.
 - The lane is still six times its planned size (lane_synthesis.rst), so the
@@ -126,7 +150,7 @@ lane-report`` and ``make top-report`` run it against the base revision's 15%):
 
 ::
 
-   mactan_lane: 159858 cells, LVT 59610, RVT 100248, SLVT 0 (0.0%)
+   mactan_lane: 156890 cells, LVT 58210, RVT 98680, SLVT 0 (0.0%)      (run r4)
    mactan: 24648 cells, LVT 4448, RVT 20200, SLVT 0 (0.0%)
 
 On a copy of the top's database with every third RVT cell swapped to its SLVT

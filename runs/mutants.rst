@@ -33,51 +33,62 @@ a run whose counts saturate at both ends within one period of 2^10 blocks with
 a disabled section that must add exactly zero, a test-mode run on
 ``scan_clk``, and a core reset with no block in flight followed by a delay
 count that stale history would move. The bench has twelve runs and takes
-about 25 s of simulation.
+19.5 s of simulation on commit 399ec09.
 
 Results
 -------
 
-From the CI run of commit 3b7e5ac on a clean checkout:
+From the CI runs on clean checkouts, of commit 3b7e5ac and of commit 4b37224
+(the review fixes R1 to R3 of the design review are in the second):
 
 .. list-table::
    :header-rows: 1
 
    * - Level
+     - Commit
      - Draw over all modules
      - Control logic
-     - Lines
-     - Branches
    * - ``mactan``
+     - 3b7e5ac
      - 27 of 30 (bar 26)
      - 19 of 20 (bar 14)
-     - 97.5%
-     - 96.1%
+   * - ``mactan``
+     - 4b37224
+     - 26 of 30 (bar 26)
+     - 20 of 20 (bar 14)
    * - ``mactan_lane``
+     - 3b7e5ac
      - 28 of 30 (bar 26)
      - 17 of 20 (bar 14)
-     - 98.3%
-     - 96.6%
+   * - ``mactan_lane``
+     - 4b37224
+     - 29 of 30 (bar 26)
+     - 17 of 20 (bar 14)
 
-The coverage figures are from commit 98ea36c with the ten-run bench (build
-folders ``r2_*_coverage``); coverage is not in CI yet.
+Coverage on commit 98ea36c with the ten-run bench was 97.5% of lines and
+96.1% of branches at the top, 98.3% and 96.6% in the lane (build folders
+``r2_*_coverage``). It was not run again after the new runs, and it is not in
+CI yet.
 
 Survivors left
 --------------
 
-- ``clock_gate`` test enable stuck at 0: it shows only with ``scan_en`` high,
+On commit 4b37224:
+
+- Top: the stream clock gate's ``advance | ~rst_n`` with the reset term stuck
+  at 0 survives again. The ``restart`` case relied on stale history moving
+  the first delay count after a core reset, and since a block with unwritten
+  taps no longer counts (R1), the stale fill counter of the mutant no longer
+  shows there. The L5 case needs a new check.
+- Top: ``clock_gate`` test enable stuck at 0 shows only with ``scan_en`` high,
   and the RTL has no chains, so no bench output depends on it. The scan shift
   simulation on the netlist is the test for it.
-- ``section_adapt`` decay term bit and ``section_registers`` gain step mask
-  bit: both touch step sizes or states that the runs do not reach. The
-  saturation run freezes the decay and the delay, so their count saturation
-  is not covered.
-- ``section_registers`` ``decay_raise``: a decay step up into the upper bound
-  is not run.
+- Top: a bit of the adaptation's decay term and a bit of the gain step mask
+  touch states that the runs do not reach. The saturation run freezes the
+  decay and the delay, so their count saturation is not covered.
 - Lane: the correlator stream's anchor flag (no output changes, since the
   feed is invalid for 10 blocks after a ``feed_delay`` change), the powers
   unit's fill gate at a restart (the extra shift leaves the register before
-  any read), the alive flags of a section re-enabled in mid-traffic, the
-  final decay sign while adaptation is off, and the delay hold register in the
-  3 cycles after a ``SEC_DELAY`` write with traffic running, where the bench
-  cannot place a write on a known block.
+  any read), the final decay sign while adaptation is off, and the delay hold
+  register in the 3 cycles after a ``SEC_DELAY`` write with traffic running,
+  where the bench cannot place a write on a known block.

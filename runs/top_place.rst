@@ -1,13 +1,13 @@
 Top placement on the placed lane
 ================================
 
-We built the top on the views of the lane's run r3 (lane_pipeline.rst, commit
-b7631bd): ``make top-place`` writes the lane's abstract and one Liberty file
+We built the top on the views of the lane's runs r3 and r4 (lane_pipeline.rst,
+commits b7631bd and 399ec09): ``make top-place`` writes the lane's abstract and one Liberty file
 per corner from its placed database, synthesizes the top's own logic,
 floorplans the row of eight lanes and places it. ``make top-report`` times the
 placed top at the slow corner with the functional SDC and runs
-``scripts/check_top_floorplan.py``. The flow edits of commit 3b7e5ac are those
-of this run.
+``scripts/check_top_floorplan.py`` and ``scripts/vt_share.py``. The last run
+used the flow of commit 4b37224.
 
 Floorplan
 ---------
@@ -24,25 +24,30 @@ Two changes came from a trial on the lane's run r2:
   first halfway from the west end, so that no hop crosses more than half the
   row in one cycle.
 
+On the lane of run r4:
+
 ::
 
-   die 1481.760 x 345.330 um, outline ratio 4.29
-   channels 10.800 10.800 10.800 10.800 10.800 10.800 10.800 um
+   die 1467.504 x 343.170 um, outline ratio 4.28
+   channels 11.232 11.232 11.232 11.232 11.232 11.232 11.232 um
    west end 30.672 um, east end 6.048 um
-   utilization 90.3% of the core, 7.0% of the area outside the lanes
-   west end 10459.5 um2, its cells 2477.4 um2, 23.7%
+   utilization 90.0% of the core, 6.9% of the area outside the lanes
+   west end 10393.2 um2, its cells 2469.4 um2, 23.8%
    check_top_floorplan: all passed
+   mactan: 24651 cells, LVT 4398, RVT 20253, SLVT 0 (0.0%)
 
 Timing
 ------
 
+On the lane of run r4:
+
 ::
 
-   [INFO RSZ-0094] Found 142 endpoints with setup violations.
-   [INFO RSZ-0094] Found 4 endpoints with setup violations.
-   clk: worst setup slack 3.5 ps at u_correlator/access_rdata[3]$_SDFFE_PN0P_/D
-   hclk: worst setup slack 1450.2 ps at u_ahb_slave/hresp$_SDFFE_PN0P_/D
-   {path delay}: worst setup slack 401.5 ps at u_ahb_slave/hrdata[30]$_SDFFE_PN0P_/D
+   [INFO RSZ-0094] Found 117 endpoints with setup violations.
+   [INFO RSZ-0094] Found 9 endpoints with setup violations.
+   clk: worst setup slack -3.2 ps at u_correlator/delta[0][34]$_DFF_P_/D
+   hclk: worst setup slack 1422.6 ps at u_ahb_slave/bridge_addr[4]$_DFFE_PP_/D
+   {path delay}: worst setup slack 432.4 ps at u_ahb_slave/hrdata[30]$_SDFFE_PN0P_/D
 
 .. list-table::
    :header-rows: 1
@@ -59,25 +64,33 @@ Timing
      - 12.096 um
      - +0.2 ps
      - +1450.8 ps
-   * - This run
+   * - Second run
      - r3 (b7631bd)
      - 1481.8 x 345.3
      - 10.800 um
      - +3.5 ps
      - +1450.2 ps
+   * - Last run
+     - r4 (399ec09)
+     - 1467.5 x 343.2
+     - 11.232 um
+     - -3.2 ps
+     - +1422.6 ps
 
-The top meets 978.8 ps at placement. Its closest path is the correlator's read
-mux, from the bridge's registered address through 64 counters into the read
-data register. The top's own logic is 18,114 cells (2,013 flops), against the
+The top is within 5% of 978.8 ps at placement (-3.2 ps against -49 ps). Its
+closest paths are in the correlator: the read mux from the bridge's
+registered address through 64 counters into the read data register, and the
+counters' own update. The top's own logic is 18,114 cells (2,013 flops), against the
 planned 14,000, and the correlator is 16,196 of them.
 
 What failed or went unchecked
 -----------------------------
 
-- The outline ratio is 4.29 against about 4.5. The lane is twice as tall as
+- The outline ratio is 4.28 against about 4.5. The lane is twice as tall as
   wide, so the ratio follows from the lane and the 12 um channels. A wider
   west end would raise it without purpose.
-- Chain 8 of the top holds 1,999 flops with 116 lockup latches, because the
+- Chain 8 of the top holds 1,999 flops with 56 lockup latches (116 in the
+  second run), because the
   stitching orders flops by location and the chain crosses between the clk and
   hclk trees many times. The scan script needs grouping by clock root.
 - The timing rests on the lane's placed views, with ideal clocks. Hold and the

@@ -48,23 +48,24 @@ SIGNOFF PASS is signed off.
 The design is not signed off. This revision holds the full-size RTL of both
 levels, the reference model and its vectors, the testbench, the constraints,
 and the flows through placement. The lane and the top are placed at 978.8 ps
-within 5% of the period. Figures come from the RTL of commit b7631bd and the
-flow of commit 3b7e5ac, in the runs recorded in runs/.
+within 5% of the period. Figures come from the RTL of commit 399ec09 and the
+flow of commit 4b37224, in the runs recorded in runs/, unless a row names
+another commit.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, placed lane at SS | 979 ps (timed at 978.8), within 5% after placement | WNS -6.2 ps, TNS -0.06 ns | runs/lane_pipeline.rst |
-| ECO trial clock, placed lane | 941 ps reported | WNS -44.0 ps | runs/lane_pipeline.rst |
-| Core clock, placed top at SS | 979 ps, within 5% after placement | WNS +3.5 ps (hclk +1,450 ps) | runs/top_place.rst |
+| Core clock, placed lane at SS | 979 ps (timed at 978.8), within 5% after placement | WNS -3.7 ps, TNS -0.01 ns | runs/lane_pipeline.rst |
+| ECO trial clock, placed lane | 941 ps reported | WNS -41.5 ps | runs/lane_pipeline.rst |
+| Core clock, placed top at SS | 979 ps, within 5% after placement | WNS -3.2 ps (hclk +1,423 ps) | runs/top_place.rst |
 | Symbols per cycle, eight lanes | at least 416 | 416 | runs/bench.rst |
-| Bench runs | under 40 s of simulation | 12 runs, about 25 s | runs/mutants.rst |
-| Mutants | 26 of 30, 14 of 20 in control logic | top 27 of 30 and 19 of 20, lane 28 of 30 and 17 of 20 (CI run of 3b7e5ac) | runs/mutants.rst |
-| Coverage | 90% of lines and branches | top 97.5% and 96.1%, lane 98.3% and 96.6% | runs/mutants.rst |
-| Lane cells | 26,000 planned (52,000 in the limits) | 163,101 at three sections | runs/lane_pipeline.rst |
+| Bench runs | under 40 s of simulation | 12 runs, 19.5 s (399ec09) | runs/mutants.rst |
+| Mutants | 26 of 30, 14 of 20 in control logic | top 26 of 30 and 20 of 20, lane 29 of 30 and 17 of 20 (CI run of 4b37224) | runs/mutants.rst |
+| Coverage | 90% of lines and branches | top 97.5% and 96.1%, lane 98.3% and 96.6% (98ea36c, ten runs; not in CI yet) | runs/mutants.rst |
+| Lane cells | 26,000 planned (52,000 in the limits) | 160,521 at three sections | runs/lane_pipeline.rst |
 | Top cells, own logic | 14,000 planned (28,000 in the limits) | 18,114 (correlator 16,196) | runs/top_place.rst |
 | SRAMs | 80 | 64 (8 a lane at three sections) | runs/lane_synthesis.rst |
-| Lane outline | twice as tall as wide, 52% routed | 170.6 x 330.5 um, 43.1% placed | runs/lane_pipeline.rst |
-| Top outline, channels | about 4.5 to 1, channels at most 12 um | 1481.8 x 345.3 um, 4.29 to 1, channels 10.8 um | runs/top_place.rst |
+| Lane outline | twice as tall as wide, 52% routed | 168.5 x 328.3 um, 43.0% placed | runs/lane_pipeline.rst |
+| Top outline, channels | about 4.5 to 1, channels at most 12 um | 1467.5 x 343.2 um, 4.28 to 1, channels 11.2 um | runs/top_place.rst |
 | SLVT share | at most 15% (base) | 0% on the placed lane and top (LVT and RVT only, counted on the placed databases) | runs/lane_pipeline.rst |
 | IR drop, DRC, LVS, routing | sign-off | not reached | |
 
@@ -77,8 +78,8 @@ Closed in this revision:
   carry-save form over two stages, the powers unit's capture advance, and a
   lane reset copy per unit.
 - The testbench: twelve runs pass bit-exact on the RTL of both levels in
-  about 25 s, and the mutant and coverage checks pass on both levels.
-- Lane floorplan, scan swap and stitch (8 chains of 1,735 flops), power grid
+  19.5 s, and the mutant checks pass on both levels.
+- Lane floorplan, scan swap and stitch (8 chains of 1,642 flops), power grid
   and placement with setup repair, with the floorplan checks passing.
 - The top placed on the lane's placed views, with its floorplan check.
 - `signoff run --early` passes (PARTIAL) on the globally placed lane and on
@@ -89,16 +90,17 @@ Open, each with its row in signoff/pending where the sign-off command judges it:
 - The look-ahead section costs about 43,000 cells, so the lane is six times
   its planned size and the size check fails. The section arithmetic needs a
   cheaper form and a new review.
-- At 941 ps the placed lane misses by 44 ps, in the powers unit's multiplier,
-  the decay projection and the group sums' first stage.
-- The top's chain 8 crosses between the clk and hclk trees with 116 lockup
+- At 941 ps the placed lane misses by 41.5 ps, in the powers unit's
+  multiplier, the group sums' first stage and the values into the correction
+  register.
+- The top's chain 8 crosses between the clk and hclk trees with 56 lockup
   latches; the scan script needs grouping by clock root.
-- Five lane mutants and four top mutants survive within the bars
+- Four lane mutants and four top mutants survive within the bars; the top is at its bar of 26, and the L5 reset check lost its mutant to the R1 fix
   (runs/mutants.rst).
 - The streams rely on the SRAM holding its output across idle cycles (plan,
   "Lane pipeline").
-- CI takes over an hour on a clean checkout against an aim of 20 minutes,
-  because lane synthesis and global placement take about 20 and 15 minutes at
-  this size.
+- CI takes 80 minutes on a clean checkout (79.6 minutes for commit 4b37224)
+  against an aim of 20 minutes. Lane synthesis and global placement take
+  about 20 minutes each at this size, and the mutant checks run beside them.
 - Nothing is routed. Clock trees, hand-off views and sign-off of layouts are
   the next revision's work.
