@@ -41,8 +41,8 @@ LANE_FLOORPLAN_KEY := $(call lane_key,$(LANE_SYNTH_KEY),$(PROJECT)/flow/lane/flo
 LANE_GLOBAL_PLACE_KEY := $(call lane_key,$(LANE_FLOORPLAN_KEY),$(PROJECT)/flow/lane/scan_stitch.tcl,/^# PLACEMENT/$(COMMA)/^# CLOCK TREE/p)
 LANE_PLACE_KEY := $(call lane_key,$(LANE_GLOBAL_PLACE_KEY),$(PROJECT)/flow/lane/detail_place_post.tcl,/^# PLACEMENT/$(COMMA)/^# CLOCK TREE/p)
 
-LANE_CTS_KEY := $(call lane_key,$(LANE_PLACE_KEY),$(PROJECT)/flow/lane/cts_pre.tcl $(PROJECT)/flow/lane/cts_post.tcl,/^# CLOCK TREE/$(COMMA)/^# ROUTING/p)
-LANE_GLOBAL_ROUTE_KEY := $(call lane_key,$(LANE_CTS_KEY),$(PROJECT)/flow/lane/global_route_post.tcl,/^# ROUTING/$(COMMA)/^# FINISH/p)
+LANE_CTS_KEY := $(call lane_key,$(LANE_PLACE_KEY),$(PROJECT)/flow/lane/cts_pre.tcl $(PROJECT)/flow/lane/cts_post.tcl $(PROJECT)/flow/lane/clock_balance.tcl,/^# CLOCK TREE/$(COMMA)/^# ROUTING/p)
+LANE_GLOBAL_ROUTE_KEY := $(call lane_key,$(LANE_CTS_KEY),$(PROJECT)/flow/lane/global_route_pre.tcl $(PROJECT)/flow/lane/global_route_post.tcl,/^# ROUTING/$(COMMA)/^# FINISH/p)
 LANE_ROUTE_KEY := $(call lane_key,$(LANE_GLOBAL_ROUTE_KEY),,/^# ROUTING/$(COMMA)/^# FINISH/p)
 LANE_FINAL_KEY := $(call lane_key,$(LANE_ROUTE_KEY),,/^# FINISH/$(COMMA)$$p)
 
@@ -161,6 +161,7 @@ ci-flow: lane-global-place
 -include $(PROJECT)/flow/flat.mk
 -include $(PROJECT)/flow/sim.mk
 -include $(PROJECT)/flow/top/top.mk
+-include $(PROJECT)/flow/signoff.mk
 
 # CI CHECKS
 # The model and bench checks run first, since they take minutes and the flow takes most of an hour.

@@ -79,11 +79,13 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LANE_FLOW_DIR)/cts_post.tcl
 export HOLD_SLACK_MARGIN = 10
 export PRE_CTS_TCL = $(LANE_FLOW_DIR)/cts_pre.tcl
+export LANE_CLOCK_BALANCE = $(LANE_FLOW_DIR)/clock_balance.tcl
 # One buffer size for the whole tree, with the wires estimated on M5.
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 
 # ROUTING
 # The report after global routing times the design with the routed wires, which the stock run skips.
+export PRE_GLOBAL_ROUTE_TCL = $(LANE_FLOW_DIR)/global_route_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(LANE_FLOW_DIR)/global_route_post.tcl
 
 # FINISH

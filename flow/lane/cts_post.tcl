@@ -68,6 +68,22 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
+
+source $::env(LANE_CLOCK_BALANCE)
+detailed_placement
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+
+# SCAN ENABLE
+# The resizer skips a net held by case analysis, so scan_en is freed from here on. Its tree is then
+# built, and hold repair also covers the shift paths into each SI pin. The SDC that this stage
+# writes for the later stages keeps it free, and sign-off's modes hold it again.
+unset_case_analysis [get_ports scan_en]
+repair_design_helper
+detailed_placement
+estimate_parasitics -placement
+
 repair_timing_helper
 detailed_placement
 check_placement -verbose
