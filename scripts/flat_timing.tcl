@@ -70,8 +70,6 @@ puts "leaf instances: [sta::network_leaf_instance_count]"
 step linked
 
 # PARASITICS
-# The top's file goes first. OpenSTA merges each lane's port nets into the top net that they continue, but
-# reading a top net afresh replaces everything that the lanes added to it.
 # A name that the reader can't find means that the SPEF was written from another netlist.
 proc read_parasitics {args} {
   set text [report_text [list read_spef {*}$args]]
@@ -81,10 +79,14 @@ proc read_parasitics {args} {
     fail "read_spef $args gave $warnings warnings"
   }
 }
-set reduce [expr {[info exists ::env(FLAT_REDUCE)] && $::env(FLAT_REDUCE) ? "-reduce" : ""}]
+# The top's file goes first. OpenSTA merges each lane's port nets into the top net that they continue, but
+# reading a top net afresh replaces everything that the lanes added to it.
+# The lanes' nets are reduced to the delay calculator's pi models as they are read, which saves 2 GB. A port
+# net stays whole in its top net, whose model is reduced again with each lane read. On the placed databases
+# every slack, total and path report came out the same as from unreduced networks.
 read_parasitics $top_spef
 foreach lane $lane_names {
-  read_parasitics {*}$reduce -path $lane $lane_spef
+  read_parasitics -reduce -path $lane $lane_spef
 }
 step parasitics
 
@@ -152,6 +154,38 @@ if {[dict size $by_level] || [llength $partial]} {
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
+# In shift mode the constraints hold scan_en at 1, and OpenSTA passes no clock edge through an ICG whose test pin
+# is held at 1, which would leave every register behind a clock gate untimed. Through buffers, scan_en reaches
+# only the scan flops' and the clock gates' SE pins, so the value moves from the port to the flops' pins, and
+# each clock gate passes its clock as the open gate that it is in this mode.
+if {$mode eq "shift"} {
+  set queue [list [[sta::top_instance] find_pin scan_en]]
+  set flop_enables {}
+  set gate_enables 0
+  while {[llength $queue]} {
+    set pins [[lindex $queue 0] connected_pin_iterator]
+    set queue [lrange $queue 1 end]
+    while {[$pins has_next]} {
+      set pin [$pins next]
+      if {![$pin is_load] || [$pin is_hierarchical]} continue
+      set cell [get_property [$pin instance] ref_name]
+      set port [get_property $pin lib_pin_name]
+      if {[regexp {^(BUF|HB)} $cell]} {
+        lappend queue [get_pins -of_objects [$pin instance] -filter "direction == output"]
+      } elseif {[regexp {^SDFH} $cell] && $port eq "SE"} {
+        lappend flop_enables $pin
+      } elseif {[regexp {^ICG} $cell] && $port eq "SE"} {
+        incr gate_enables
+      } else {
+        fail "scan_en reaches [get_full_name $pin] of $cell"
+      }
+    }
+    $pins finish
+  }
+  unset_case_analysis [get_ports scan_en]
+  set_case_analysis 1 $flop_enables
+  puts "scan_en held at [llength $flop_enables] scan flop pins, $gate_enables clock gates left switching"
+}
 # The SRAMs have only a typical view. The top's constraints need no derate for them, since at the top they
 # sit inside the lanes' views, so they take the lane constraints' 10% here.
 set history_ram [get_lib_cells */fakeregfile_64x64]
@@ -161,10 +195,6 @@ set_timing_derate -late -cell_check 1.10 $history_ram
 step constraints
 
 # SUMMARY
-proc slack_of {path_ends} {
-  if {![llength $path_ends]} { return "none" }
-  return [format %.1f [get_property [lindex $path_ends 0] slack]]
-}
 set setup_wns [format %.1f [worst_slack -max]]
 set setup_tns [format %.1f [total_negative_slack -max]]
 set hold_wns [format %.1f [worst_slack -min]]
@@ -178,17 +208,19 @@ if {[string trim $unconstrained_text] ne ""
 step timed
 
 # BOUNDARY PATHS
-set lane_inputs {}
-set lane_outputs {}
-foreach lane $lanes {
-  foreach pin [get_pins -of_objects $lane] {
-    set direction [get_property $pin direction]
-    if {$direction eq "input" && [get_full_name $pin] ne "[get_full_name $lane]/clk"} {
-      lappend lane_inputs $pin
-    } elseif {$direction eq "output"} {
-      lappend lane_outputs $pin
-    }
+# Two -through lists of the lanes' own pins never match, since a wire from one lane to the next is one timing edge
+# that crosses both. The boundary is therefore marked by the leaf cells inside each lane: the drivers of its
+# outputs and the loads of its inputs.
+proc lane_leaves {hpin lane want} {
+  set found {}
+  set pins [$hpin connected_pin_iterator]
+  while {[$pins has_next]} {
+    set pin [$pins next]
+    if {[$pin is_hierarchical] || [string first "$lane/" [get_full_name $pin]] != 0} continue
+    if {$want eq "load" ? [$pin is_load] : [$pin is_driver]} { lappend found $pin }
   }
+  $pins finish
+  return $found
 }
 proc in_top {pin} {
   foreach lane $::lane_names {
@@ -196,26 +228,52 @@ proc in_top {pin} {
   }
   return 1
 }
+set lane_loads {}
+set lane_drivers {}
+foreach lane $lanes {
+  set name [get_full_name $lane]
+  foreach pin [get_pins -of_objects $lane] {
+    set direction [get_property $pin direction]
+    if {$direction eq "input" && [get_full_name $pin] ne "$name/clk"} {
+      lappend lane_loads {*}[lane_leaves $pin $name load]
+    } elseif {$direction eq "output"} {
+      lappend lane_drivers {*}[lane_leaves $pin $name driver]
+    }
+  }
+}
 set top_starts [all_inputs -no_clocks]
 foreach pin [all_registers -clock_pins] {
   if {[in_top $pin]} { lappend top_starts $pin }
 }
-set top_ends [all_outputs]
-foreach pin [all_registers -data_pins] {
-  if {[in_top $pin]} { lappend top_ends $pin }
-}
-puts "lane input pins [llength $lane_inputs], lane output pins [llength $lane_outputs],\
-  top startpoints [llength $top_starts], top endpoints [llength $top_ends]"
+puts "lane output drivers [llength $lane_drivers], lane input loads [llength $lane_loads],\
+  top startpoints [llength $top_starts]"
 
+# Every path out of a lane ends either in a lane, having entered it, or in the top. The worst path to each
+# endpoint, sorted, gives both. Paths from the top are found by their own search, which takes minutes, since
+# the top's reset and test nets reach every register of every lane.
+# find_timing_paths frees the paths of its previous call, so each result is read at once.
+proc path_row {path_end} {
+  if {$path_end eq ""} { return [list none "No path.\n"] }
+  return [list [format %.1f [get_property $path_end slack]] [report_text [list sta::report_path_ends [list $path_end]]]]
+}
 set boundary {}
-foreach {name filter} [list \
-  lane_to_lane [list -through $lane_outputs -through $lane_inputs] \
-  top_to_lane [list -from $top_starts -through $lane_inputs] \
-  lane_to_top [list -through $lane_outputs -to $top_ends]] {
-  foreach delay {max min} {
-    dict set boundary $name $delay [find_timing_paths -path_delay $delay {*}$filter -sort_by_slack \
-      -group_path_count $path_count -endpoint_path_count 1]
+set all_ends 10000000
+foreach delay {max min} {
+  set path_ends [find_timing_paths -path_delay $delay -through $lane_drivers -sort_by_slack \
+    -group_path_count $all_ends -endpoint_path_count 1]
+  if {[llength $path_ends] >= $all_ends} { fail "more than $all_ends endpoints behind the lanes' outputs" }
+  set to_lane ""
+  set to_top ""
+  foreach path_end $path_ends {
+    set which [expr {[in_top [get_property $path_end endpoint]] ? "to_top" : "to_lane"}]
+    if {[set $which] eq ""} { set $which $path_end }
+    if {$to_lane ne "" && $to_top ne ""} break
   }
+  dict set boundary lane_to_lane $delay [path_row $to_lane]
+  dict set boundary lane_to_top $delay [path_row $to_top]
+  set path_ends [find_timing_paths -path_delay $delay -from $top_starts -through $lane_loads -sort_by_slack \
+    -group_path_count 1 -endpoint_path_count 1]
+  dict set boundary top_to_lane $delay [path_row [lindex $path_ends 0]]
 }
 step boundary
 
@@ -227,8 +285,8 @@ puts [format "%-16s %12s %14s" hold $hold_wns $hold_tns]
 puts [format "%-16s %12s" unconstrained $unconstrained]
 puts ""
 puts [format "%-16s %12s %12s" paths setup hold]
-dict for {name delays} $boundary {
-  puts [format "%-16s %12s %12s" $name [slack_of [dict get $delays max]] [slack_of [dict get $delays min]]]
+foreach name {lane_to_lane top_to_lane lane_to_top} {
+  puts [format "%-16s %12s %12s" $name [lindex [dict get $boundary $name max] 0] [lindex [dict get $boundary $name min] 0]]
 }
 
 # REPORTS
@@ -237,13 +295,10 @@ foreach delay {max min} {
   report_checks -path_delay $delay -group_path_count $path_count -endpoint_path_count 1 -sort_by_slack -format end
   report_checks -path_delay $delay -fields {slew cap fanout} -digits 1
 }
-dict for {name delays} $boundary {
+foreach name {lane_to_lane top_to_lane lane_to_top} {
   foreach delay {max min} {
-    set path_ends [dict get $delays $delay]
-    puts "\n== $name, $delay, [llength $path_ends] paths"
-    if {[llength $path_ends]} {
-      sta::report_path_ends [lrange $path_ends 0 0]
-    }
+    puts "\n== worst $name $delay path"
+    puts [lindex [dict get $boundary $name $delay] 1]
   }
 }
 puts "\n== unconstrained endpoints"

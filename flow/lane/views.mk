@@ -34,6 +34,7 @@ $(LANE_STAMPS)/views-%:
 		env LANE_ODB=$(LANE_FINAL).odb LANE_RCX_RULES=$(LANE_VIEWS_PLATFORM)/rcx_patterns.rules \
 			LANE_SPEF=$(LANE_VIEWS).new/mactan_lane.spef \
 			$(LANE_OPENROAD) $(PROJECT)/flow/lane/extract.tcl > $(LANE_VIEWS_LOGS)/extract.log 2>&1 \
+		&& test -s $(LANE_VIEWS).new/mactan_lane.spef \
 		|| { tail -20 $(LANE_VIEWS_LOGS)/extract.log; exit 1; }; \
 	fi
 	for corner in $(LANE_VIEWS_CORNERS); do \

@@ -13,8 +13,8 @@ TOP_COMMA := ,
 # them. TOP_LANE_ODB or TOP_LANE_STAGE on the command line names a database to
 # take them from, and TOP_LANE_VIEWS may point at other views while the lane
 # is young.
-TOP_LANE_RESULTS ?= $(TOP_ROOT)/build/lane/results/asap7/mactan_lane/base
-TOP_LANE_HANDOFF ?= $(TOP_ROOT)/build/lane/views
+TOP_LANE_RESULTS ?= $(or $(LANE_RESULTS),$(TOP_ROOT)/build/lane/results/asap7/mactan_lane/base)
+TOP_LANE_HANDOFF ?= $(or $(LANE_VIEWS),$(TOP_ROOT)/build/lane/views)
 TOP_LANE_ROUTED := $(if $(filter-out undefined,$(origin TOP_LANE_ODB) $(origin TOP_LANE_STAGE)),,$(wildcard $(TOP_LANE_RESULTS)/6_final.odb))
 TOP_LANE_STAGES = 6_final 4_cts 3_place 3_3_place_gp
 TOP_LANE_STAGE ?= $(firstword $(foreach stage,$(TOP_LANE_STAGES),$(if $(wildcard $(TOP_LANE_RESULTS)/$(stage).odb),$(stage))) 6_final)
