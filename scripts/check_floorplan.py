@@ -5,7 +5,13 @@ from pathlib import Path
 
 import odb
 
+if len(sys.argv) != 3:
+    sys.exit("usage: check_floorplan.py DATABASE CONFIG_MK")
 odb_file, config_mk = sys.argv[1:3]
+for path in (odb_file, config_mk):
+    if not Path(path).is_file():
+        print(f"FLOORPLAN CHECK FAILED: no file {path}")
+        sys.exit(1)
 project = Path(config_mk).resolve().parent.parent.parent
 problems = []
 
@@ -33,6 +39,9 @@ num_sections = int(re.search(r"NUM_SECTIONS\s*=\s*(\d+)", package).group(1))
 
 db = odb.dbDatabase.create()
 odb.read_db(db, odb_file)
+if db.getChip() is None or db.getChip().getBlock() is None:
+    print(f"FLOORPLAN CHECK FAILED: {odb_file} holds no block")
+    sys.exit(1)
 block = db.getChip().getBlock()
 dbu = block.getDbUnitsPerMicron()
 tech = db.getTech()
@@ -53,18 +62,32 @@ macros = [inst for inst in insts if inst.getMaster().isBlock()]
 cells = [inst for inst in insts if not inst.getMaster().isBlock()]
 
 # UTILIZATION
-# Cells, taps and macros over the core, as sign-off counts it; the rest of the target is left for growth to routing.
+# Before routing: cells, taps and macros over the core, as sign-off counts it, and the rest of the target is left
+# for growth to routing. Once routed: cells and macros over the core without taps, as the plan counts it, within
+# 3 points of the target.
 fill = re.compile(r"^(FILLER|DECAP)")
+taps = re.compile(r"^TAPCELL")
+routed_nets = sum(1 for net in block.getNets() if net.getSigType() not in ("POWER", "GROUND") and net.getWire())
+routed = routed_nets > 0
 cell_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight()
                 for inst in cells if not fill.match(inst.getMaster().getName()))
+tap_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight()
+               for inst in cells if taps.match(inst.getMaster().getName()))
 macro_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in macros)
 core_area = core.dx() * core.dy()
 utilization = (cell_area + macro_area) / core_area
+plan_utilization = (cell_area - tap_area + macro_area) / core_area
 allowance = (utilization_target * core_area - macro_area) / cell_area - 1
 print(f"core {um(core.dx()):.2f} x {um(core.dy()):.2f} um, utilization {100 * utilization:.1f}%, "
       f"room for {100 * allowance:.1f}% cell growth to {100 * utilization_target:.0f}%")
-check(utilization <= utilization_target, f"utilization {100 * utilization:.1f}% within the routed target")
-check(0.08 <= allowance <= 0.24, f"cell growth allowance {100 * allowance:.1f}% within 8 to 24%")
+print(f"{'routed' if routed else 'not routed'} ({routed_nets} nets with wires), utilization without taps "
+      f"{100 * plan_utilization:.1f}%")
+if routed:
+    check(abs(plan_utilization - utilization_target) <= 0.03,
+          f"routed utilization {100 * plan_utilization:.1f}% within 3 points of {100 * utilization_target:.0f}%")
+else:
+    check(utilization <= utilization_target, f"utilization {100 * utilization:.1f}% within the routed target")
+    check(0.08 <= allowance <= 0.24, f"cell growth allowance {100 * allowance:.1f}% within 8 to 24%")
 aspect = core.dy() / core.dx()
 check(abs(aspect - aspect_target) <= 0.2 * aspect_target, f"core height over width {aspect:.2f}")
 
@@ -248,13 +271,15 @@ for inst in macros:
         check(reached, f"{inst.getName()} {net_name} pins reached by vias from M5")
 
 # SCAN CHAINS
+# Once the tree step frees scan_en for repair, its buffers run in chains of up to 48 across the lane, so the walks
+# below go up to 256 buffers deep.
 BUFFER = re.compile(r"^(BUF|HB)")
 
 
 def loads_through_buffers(net, depth=0):
     """Input pins that a net reaches, through buffers inserted by repair."""
     found = []
-    if net is None or depth > 8:
+    if net is None or depth > 256:
         return found
     for iterm in net.getITerms():
         if iterm.isOutputSignal():
@@ -269,7 +294,7 @@ def loads_through_buffers(net, depth=0):
 
 def ports_through_buffers(net, depth=0):
     found = []
-    if net is None or depth > 8:
+    if net is None or depth > 256:
         return found
     found += [bterm.getName() for bterm in net.getBTerms()]
     for iterm in net.getITerms():
@@ -281,7 +306,7 @@ def ports_through_buffers(net, depth=0):
 
 def source_through_buffers(net, depth=0, inverters=False):
     """The port or cell pin behind a net, through buffers (and inverters if asked)."""
-    if net is None or depth > 8:
+    if net is None or depth > 256:
         return None
     if net.getBTerms():
         return net.getBTerms()[0].getName()

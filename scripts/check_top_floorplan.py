@@ -5,14 +5,20 @@ from pathlib import Path
 
 import odb
 
+if len(sys.argv) != 2:
+    sys.exit("usage: check_top_floorplan.py DATABASE")
 odb_file = sys.argv[1]
 if not Path(odb_file).is_file():
-    sys.exit(f"check_top_floorplan: no database {odb_file}")
+    print(f"check_top_floorplan: FAIL, no database {odb_file}")
+    sys.exit(1)
 project = Path(__file__).resolve().parent.parent
 problems = []
+checks = 0
 
 
 def check(condition, text):
+    global checks
+    checks += 1
     print(("pass: " if condition else "FAIL: ") + text)
     if not condition:
         problems.append(text)
@@ -26,6 +32,9 @@ lane_count = constant["NUM_LANES"]
 
 db = odb.dbDatabase.create()
 odb.read_db(db, odb_file)
+if db.getChip() is None or db.getChip().getBlock() is None:
+    print(f"check_top_floorplan: FAIL, {odb_file} holds no block")
+    sys.exit(1)
 block = db.getChip().getBlock()
 tech = db.getTech()
 dbu = block.getDbUnitsPerMicron()
@@ -56,7 +65,8 @@ for inst in block.getInsts():
             lanes[int(match.group(1))] = inst
 check(sorted(lanes) == list(range(lane_count)), f"{len(lanes)} lanes, {lane_count} expected")
 if problems:
-    sys.exit("check_top_floorplan: " + "; ".join(problems))
+    print("check_top_floorplan: FAIL, " + "; ".join(problems))
+    sys.exit(1)
 order = [lanes[index] for index in range(lane_count)]
 boxes = [inst.getBBox() for inst in order]
 check(all(inst.getOrient() == "R0" for inst in order), "every lane stands in R0")
@@ -95,7 +105,8 @@ north = um(core.yMax() - boxes[0].yMax())
 print(f"die {width:.3f} x {height:.3f} um, ratio {ratio:.2f}, west end {west:.3f} um, "
       f"south strip {south:.3f} um, north strip {north:.3f} um, channels {min(channels):.3f} to {max(channels):.3f} um")
 check(4.0 <= ratio <= 5.0, f"outline ratio {ratio:.2f} about 4.5")
-check(all(10.0 <= channel <= 12.0 for channel in channels), "channels of at most 12 um and at least 10 um")
+check(all(10.0 <= channel <= 12.0 for channel in channels),
+      f"channels of {min(channels):.3f} to {max(channels):.3f} um, at most 12 um and at least 10 um")
 check(27.0 <= west <= 33.0, f"west end of {west:.1f} um, about 30")
 check(south >= 4.0 and north >= 2.5, "south and north strips hold rows beyond the lanes' halo")
 
@@ -183,6 +194,23 @@ on_lanes = [inst.getName() for inst in block.getInsts()
             if not inst.getMaster().isBlock() and inst.isPlaced() and any(overlaps(inst.getBBox(), box) for box in boxes)]
 check(not on_lanes, f"no standard cell over a lane ({on_lanes[:3]})")
 
+# CHANNELS
+# Placement leaves the scan returns' buffers between the lanes and the tree step moves them into the south strip,
+# so the channels are judged once the top is routed. Taps and fill may stand there.
+routed = any(net.getWire() for net in block.getNets() if net.getSigType() not in ("POWER", "GROUND"))
+in_channels = []
+for inst in block.getInsts():
+    master = inst.getMaster()
+    if master.isBlock() or not inst.isPlaced() or re.match(r"(TAPCELL|FILLER|DECAP)", master.getName()):
+        continue
+    x, y = centre(inst.getBBox())
+    if any(a.xMax() <= x <= b.xMin() and a.yMin() <= y <= a.yMax() for a, b in zip(boxes, boxes[1:])):
+        in_channels.append(inst.getName())
+if routed:
+    check(not in_channels, f"no cell but taps and fill in the channels ({len(in_channels)} found: {in_channels[:3]})")
+else:
+    print(f"note: not routed, so the {len(in_channels)} cells in the channels are left to the tree step")
+
 # SUPPLY
 # The M7 straps reach every lane's M6 supply pins through via arrays whose cuts keep 45 nm apart.
 for net_name in ("VDD", "VSS"):
@@ -215,5 +243,6 @@ for net_name in ("VDD", "VSS"):
     check(not close, f"{net_name} M6 to M7 cuts at least 45 nm apart ({sorted(set(close))[:2]})")
 
 if problems:
-    sys.exit(f"check_top_floorplan: {len(problems)} failed")
-print("check_top_floorplan: all passed")
+    print(f"check_top_floorplan: FAIL, {len(problems)} of {checks} checks")
+    sys.exit(1)
+print(f"check_top_floorplan: PASS, all {checks} checks")
