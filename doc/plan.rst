@@ -486,6 +486,14 @@ chain k through lanes 0 to 7 and returns it along the south strip to
 where a chain changes clock tree, and no chain ends on a synchronizer's first
 stage.
 
+The lane's tree is built by the tree builder with BUFx12 buffers, and the 16
+SRAM clock pins join the nearest ungated register leaf afterwards. The builder
+balances the 32 gated branches only coarsely, so after the tree each clock gate
+is moved up the tree or given delay buffers until the mean arrival of its
+registers is within about 15 ps of the ungated registers'. From the tree on,
+the flow leaves ``scan_en`` free, so that its buffer tree is built and hold
+repair covers the shift paths. Sign-off's functional mode holds it at 0 again.
+
 Floorplan
 ---------
 
@@ -544,3 +552,60 @@ For the ECO the RTL must already allow 941 ps. At SS an LVT flop costs about
 59 ps clock to output and 13 ps setup, scan 18 ps and the derate 5%, so a path
 at 941 ps leaves about 750 ps of logic after placement. The RTL is pipelined to
 that depth and the placed lane is also timed at a 941 ps trial clock.
+
+Measured by our scripts
+-----------------------
+
+The sign-off command does not judge the floorplan, SLVT, clock and scan
+targets, so we measure them with scripts of our own. Each prints a ``pass:``
+or ``FAIL:`` line for every check and one verdict line, and exits nonzero on a
+failure or when it cannot read its input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Script and make target
+     - What it judges
+   * - Lane utilization, 52% when routed
+     - ``scripts/check_floorplan.py``, ``make lane-floorplan-check``
+     - Cells and macros over the core, without fill, decap and taps, within 3
+       points of 52% once routed. Before routing, the placed area must leave 8
+       to 24% of cell growth to 52%. Macros, halos, pins, grid and chains too.
+   * - Channels at most 12 um, outline about 4.5 to 1
+     - ``scripts/check_top_floorplan.py``, ``make top-floorplan-check``
+     - Channels of 10 to 12 um and an outline ratio of 4.0 to 5.0. Once the top
+       is routed, no cell but taps and fill stands in a channel.
+   * - SLVT at most 25% of cells at every level, 15% in the base revision
+     - ``scripts/vt_share.py``, ``make vt-share-check``
+     - The share of the lane, of the top's own cells and of the whole chip (the
+       top's cells and eight times the lane's).
+   * - Clock skew and insertion at each level
+     - ``scripts/clock_report.tcl``, ``make lane-clock-report``, ``make
+       top-clock-report``
+     - Mean insertion, earliest and latest register arrival and skew for each
+       clock, and each gate's branch. A register or macro clock pin without a
+       clock, or not on a tree, fails. No bar is set on the figures.
+   * - Scan shift through every chain
+     - ``scripts/scan_shift.py``, ``make scan-sim-lane``, ``make scan-sim-top``
+     - Each chain traced against the stitcher's report and shifted in Icarus
+       from an all-X start.
+   * - No control output unknown after reset
+     - ``scripts/reset_xcheck.py``, ``make xcheck-lane``, ``make xcheck-top``
+     - A four-state Icarus run of the netlist from every register at X.
+   * - Flat timing across the hierarchy
+     - ``scripts/flat_timing.tcl``, ``make flat-timing``
+     - The top's and the lanes' netlists and parasitics in one sta session for
+       each corner and mode.
+
+The band of 3 points around 52% and the channel rule after routing are ours,
+since the specification gives only the targets. A database counts as routed
+once its signal nets carry wires.
+
+``make signoff`` rebuilds both levels from a clean checkout to GDS and views,
+runs the sign-off command on the lane and then the top, and then the flat
+timing, the simulations and the scripts above, one make step after another. A
+failed step does not stop the rest. build/signoff_steps/summary.txt holds each
+step's outcome and wall time, and the make exits nonzero if any step failed. A
+sign-off step passes only on SIGNOFF PASS. The run takes hours and is not part
+of CI.

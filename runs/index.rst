@@ -198,3 +198,33 @@ tree. A dash means the stage was not reached or the figure does not apply.
      - not run
      - 66,326 instances, 17,191 hold buffers
      - top_clock_tree.rst
+   * - Lane r5, clock tree with gate balancing and the scan_en tree (flow 49f1797)
+     - 399ec09
+     - clock tree with setup and hold repair
+     - -40.3
+     - -0.35
+     - +9.8 ps
+     - not run
+     - not run
+     - 16 delay buffers, 11 gates moved, 7,575 hold buffers
+     - lane_clock_balance.rst
+   * - Lane r5, global route and repair (flow 49f1797)
+     - 399ec09
+     - global route
+     - -52.7
+     - -1.94
+     - +10.0 ps
+     - 0 (26.7% used)
+     - not run
+     - 168,421 cells, 45.5% used, 0% SLVT
+     - lane_clock_balance.rst
+   * - Scan shift and reset simulations, placed netlists of both levels (flow 170b9a1)
+     - 399ec09
+     - placed netlist simulation
+     - 
+     - 
+     - 
+     - 
+     - 
+     - lane 8 chains of 1,642, top 8 of 13,136 and 1 of 1,999, no X after reset
+     - scan_and_reset_sim.rst

@@ -33,7 +33,13 @@ Other targets: `make lane-place`, `make lane-report` and `make lane-picture`
 for the placed lane, `make lane-cts`, `make lane-global-route`, `make
 lane-route` and `make lane-final` for its clock tree, routing and GDS (each
 stage reruns only when the content of its inputs changes), `make top-place`, `make top-report` and `make top-picture` for
-the top. `python3 tests/gen_cases.py` regenerates the vectors in tests/cases/
+the top. `make lane-views` writes the lane's hand-off views from its final
+database. `make scan-sim-lane`, `scan-sim-top`, `xcheck-lane`, `xcheck-top`,
+`flat-timing`, `lane-floorplan-check`, `top-floorplan-check`,
+`vt-share-check`, `lane-clock-report` and `top-clock-report` run the
+project's own checks, and `make signoff` rebuilds both levels to GDS and runs
+the sign-off command and all of these (doc/plan.rst, "Measured by our
+scripts"). It takes hours and runs outside CI. `python3 tests/gen_cases.py` regenerates the vectors in tests/cases/
 and `--check` compares them with the committed ones; the channel's random
 streams are those of NumPy 2.4, so the check runs outside CI.
 
@@ -49,10 +55,12 @@ SIGNOFF PASS is signed off.
 
 The design is not signed off. This revision holds the full-size RTL of both
 levels, the reference model and its vectors, the testbench, the constraints,
-and the flows through placement for both levels and through global routing
-for the lane. Figures come from the RTL of commit 399ec09 and the flow of
-commit 4b37224 (placement) or 57f6488 (clock tree and global route), in the
-runs recorded in runs/, unless a row names another commit.
+the flows through placement for both levels and through global routing for
+the lane, the lane's detailed routing stage, the hand-off view and sign-off
+targets, and the project's own target scripts and simulations. Figures come
+from the RTL of commit 399ec09 and the flow of commit 4b37224 (placement),
+49f1797 (clock tree and global route of run r5) or 828dcab (target scripts),
+in the runs recorded in runs/, unless a row names another commit.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -66,12 +74,14 @@ runs recorded in runs/, unless a row names another commit.
 | Lane cells | 26,000 planned (52,000 in the limits) | 160,521 at three sections | runs/lane_pipeline.rst |
 | Top cells, own logic | 14,000 planned (28,000 in the limits) | 18,114 (correlator 16,196) | runs/top_place.rst |
 | SRAMs | 80 | 64 (8 a lane at three sections) | runs/lane_synthesis.rst |
-| Lane outline | twice as tall as wide, 52% routed | 168.5 x 328.3 um, 43.0% placed, 45.2% after global route | runs/lane_clock_tree.rst |
+| Lane outline | twice as tall as wide, 52% routed | 164.2 x 324.0 um, 43.0% placed, 45.5% after global route (run r5) | runs/lane_clock_balance.rst |
 | Top outline, channels | about 4.5 to 1, channels at most 12 um | 1467.5 x 343.2 um, 4.28 to 1, channels 11.2 um | runs/top_place.rst |
-| Lane after clock tree and global route at SS | 979 ps (timed at 978.8) | WNS -95.5 ps, TNS -3.37 ns, hold +9.7 ps, no overflow | runs/lane_clock_tree.rst |
-| Lane clock tree | skew and insertion reported | 210 to 528 ps of insertion, 317 ps of skew (placement parasitics) | runs/lane_clock_tree.rst |
-| SLVT share | at most 15% (base) | 0% on the placed lane and top (LVT and RVT only, counted on the placed databases) | runs/lane_pipeline.rst |
-| Detailed routing, IR drop, DRC, LVS | sign-off | not reached | |
+| Lane after clock tree and repair at SS | 979 ps (timed at 978.8) | WNS -40.3 ps, TNS -0.35 ns, hold +9.8 ps (run r5) | runs/lane_clock_balance.rst |
+| Lane after global route at SS | 979 ps (timed at 978.8) | WNS -52.7 ps, TNS -1.94 ns, hold +10.0 ps, no overflow, 41 slew misses up to 12 ps (run r5) | runs/lane_clock_balance.rst |
+| Lane clock tree | skew and insertion reported | SS 395 ps mean insertion, 65 ps skew; FF 249 ps, 58 ps (scripts/clock_report.tcl, run r5 after global route, placement parasitics) | runs/lane_clock_balance.rst |
+| SLVT share | at most 15% (base) | 0% on the lane, the placed top and the chip (1,372,019 cells counted, run r5 and the top on its placed views) | runs/lane_clock_balance.rst |
+| Scan shift, reset X check | every chain, no control output unknown | pass on the placed netlists of both levels | runs/scan_and_reset_sim.rst |
+| Detailed routing, IR drop, DRC, LVS | sign-off | not reached; the lane's detailed routing needs more than the machine's 47 GB | runs/lane_clock_balance.rst |
 
 Closed in this revision:
 
@@ -88,6 +98,13 @@ Closed in this revision:
 - The top placed on the lane's placed views, with its floorplan check.
 - `signoff run --early` passes (PARTIAL) on the globally placed lane and on
   the top's synthesized netlist.
+- The lane's clock tree with its gated branches balanced after the tree, the
+  `scan_en` buffer tree, and global routing without overflow (run r5).
+- Scan shift and four-state reset simulations of both levels, and the target
+  scripts for utilization, channels, outline, SLVT share and clock skew, each
+  seen to fail on a damaged input. `make signoff` runs both levels to GDS and
+  all of these (doc/plan.rst, "Measured by our scripts"); it has not yet been
+  run whole.
 
 Open, each with its row in signoff/pending where the sign-off command judges it:
 
@@ -103,15 +120,17 @@ Open, each with its row in signoff/pending where the sign-off command judges it:
   (runs/mutants.rst).
 - The streams rely on the SRAM holding its output across idle cycles (plan,
   "Lane pipeline").
-- CI takes 80 minutes on a clean checkout (79.6 minutes for commit 4b37224)
-  against an aim of 20 minutes. Lane synthesis and global placement take
-  about 20 minutes each at this size, and the mutant checks run beside them.
-- The lane's clock tree balances its 32 gated branches coarsely: the powers
-  unit's registers are clocked 90 ps early to 40 ps late against the rest,
-  which leaves -95.5 ps after global routing. The next run balances each gate
-  after the tree (runs/lane_clock_tree.rst).
-- `scan_en` is unbuffered in the lane (262 ns of slew at global route), since
-  the resizer skips a net held by case analysis.
-- Nothing is detail-routed. The lane's detailed routing, GDS, hand-off views
-  and sign-off runs, and the top's clock trunk and routing on the lane's final
-  views, follow.
+- CI takes 30 to 80 minutes on a clean checkout (30.3 minutes for commit
+  828dcab, 79.6 for 4b37224) against an
+  aim of 20 minutes. Lane synthesis and global placement take most of it.
+- After global routing the lane misses 978.8 ps by 52.7 ps, in the powers
+  unit's `work_power` register and the register readback, where leaves of one
+  branch still differ by up to 65 ps. 41 pins in section 0 exceed the slew
+  limit by up to 12 ps (runs/lane_clock_balance.rst).
+- The lane's detailed routing used 36 GB by 30% of its first pass; the first
+  attempt on eight threads beside a CI run was killed for memory, and the
+  second ran on four threads with swap added on the build machine. GDS,
+  hand-off views, the sign-off runs of both levels, flat timing and the top's
+  clock trunk and routing on the lane's final views follow.
+- RTL freeze is not declared, since the section's cost still calls for an RTL
+  change.
