@@ -218,6 +218,16 @@ tree. A dash means the stage was not reached or the figure does not apply.
      - not run
      - 168,421 cells, 45.5% used, 0% SLVT
      - lane_clock_balance.rst
+   * - Lane r5, detailed routing first pass (flow f3b4671, four threads)
+     - 399ec09
+     - detailed routing, first of up to 64 passes
+     - 
+     - 
+     - 
+     - 
+     - 54,324 violations (M2 end-of-line keep-out 25,152)
+     - 47.3 GB peak, 44.8 min for the pass
+     - lane_clock_balance.rst
    * - Scan shift and reset simulations, placed netlists of both levels (flow 170b9a1)
      - 399ec09
      - placed netlist simulation

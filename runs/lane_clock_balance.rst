@@ -127,8 +127,42 @@ limit by up to 12 ps, all in section 0's values and sums units, on nets that
 setup repair changed after ``repair_design`` had run. The excerpt is in
 excerpts/lane_grt_r5.txt.
 
-Target scripts on the routed database
--------------------------------------
+Detailed routing
+----------------
+
+The first attempt (``make lane-route`` on eight threads) was killed by the
+kernel 12 minutes in, at 30% of the first pass, with 38 GB in use beside a CI
+run. Its memory had climbed from 5.9 GB after track assignment to 17 GB at
+10% and 32 GB at 20%. A second attempt with two malloc arenas (to rule out
+allocator growth across threads) spent over 25 minutes in pin access, which
+had taken 7 minutes before, so we stopped it. The third, on four threads,
+used 16 GB at 10% and 32 GB at 20%, as the first did, so the memory follows
+the routed area and not the thread count. The route stage now runs on four
+threads, and we added 40 GB of swap to the build machine for it. The swap is
+not part of the repository.
+
+The first pass took 44.8 minutes and ended at 47.3 GB with 54,324
+violations, almost all of them on M2 and M3::
+
+    [INFO DRT-0199]   Number of violations = 54324.
+    Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+    CutSpcTbl            0      0      0      0      0    283      0    156      0      1      0
+    EOL                  0      0   3980      0    639      0    109      0      2      0      0
+    Metal Spacing      178      0   1256      0   2558      0     94      0     70      0      1
+    Recheck             18      0   6992      0   4068      0    822      0    117      0      1
+    Short                0      1   3944    117    964     22     82     22     80      0      0
+    eolKeepOut           0      0  25152      0   2140      0    446      0      9      0      0
+
+The count rose in three steps of about 10,700 (at 30%, 60% and 80% of the
+pass), which points at a few dense regions rather than the whole lane. Global
+routing had put M2 at 30% and M3 at 45% use, so the routing resources
+themselves are not short. M2 end-of-line keep-outs at 45% cell utilization
+with 168,000 small cells point at pin access between abutting cells. We have
+not yet located the regions. The run went on into its second pass, and
+excerpts/lane_drt_r5.txt holds the log lines.
+
+Target scripts after global routing
+-----------------------------------
 
 We ran the project's target scripts on ``5_1_grt.odb`` of this run (flow of
 commit 828dcab, ``make lane-clock-report lane-floorplan-check
@@ -153,6 +187,8 @@ eight lanes the chip counts 1,372,019 cells, 0% SLVT.
 Open
 ----
 
+- Detailed routing: the regions of the first pass's violations, the memory,
+  and cell spacing or global-route layer adjustments to relieve M2.
 - The leaves within a branch still spread by about 200 ps. Leaf balancing
   needs a delay element sized to the leaf buffer's input.
 - Hold repair cost 7,575 buffers, which adds 2.3% to the area.

@@ -81,7 +81,8 @@ in the runs recorded in runs/, unless a row names another commit.
 | Lane clock tree | skew and insertion reported | SS 395 ps mean insertion, 65 ps skew; FF 249 ps, 58 ps (scripts/clock_report.tcl, run r5 after global route, placement parasitics) | runs/lane_clock_balance.rst |
 | SLVT share | at most 15% (base) | 0% on the lane, the placed top and the chip (1,372,019 cells counted, run r5 and the top on its placed views) | runs/lane_clock_balance.rst |
 | Scan shift, reset X check | every chain, no control output unknown | pass on the placed netlists of both levels | runs/scan_and_reset_sim.rst |
-| Detailed routing, IR drop, DRC, LVS | sign-off | not reached; the lane's detailed routing needs more than the machine's 47 GB | runs/lane_clock_balance.rst |
+| Lane detailed routing | no violations | 54,324 violations after the first pass, 47.3 GB (run r5, four threads) | runs/lane_clock_balance.rst |
+| IR drop, DRC, LVS | sign-off | not reached | |
 
 Closed in this revision:
 
@@ -127,9 +128,11 @@ Open, each with its row in signoff/pending where the sign-off command judges it:
   unit's `work_power` register and the register readback, where leaves of one
   branch still differ by up to 65 ps. 41 pins in section 0 exceed the slew
   limit by up to 12 ps (runs/lane_clock_balance.rst).
-- The lane's detailed routing used 36 GB by 30% of its first pass; the first
-  attempt on eight threads beside a CI run was killed for memory, and the
-  second ran on four threads with swap added on the build machine. GDS,
+- The lane's detailed routing ends its first pass with 54,324 violations,
+  most of them M2 end-of-line keep-outs, and needs 47 GB, the whole of the
+  build machine's memory. The first attempt on eight threads beside a CI run
+  was killed for memory; the run on four threads used swap added on the
+  build machine and had not finished at this revision. GDS,
   hand-off views, the sign-off runs of both levels, flat timing and the top's
   clock trunk and routing on the lane's final views follow.
 - RTL freeze is not declared, since the section's cost still calls for an RTL
