@@ -59,8 +59,9 @@ the flows through placement for both levels and through global routing for
 the lane, the lane's detailed routing stage, the hand-off view and sign-off
 targets, and the project's own target scripts and simulations. Figures come
 from the RTL of commit 399ec09 and the flow of commit 4b37224 (placement),
-49f1797 (clock tree and global route of run r5) or 828dcab (target scripts),
-in the runs recorded in runs/, unless a row names another commit.
+49f1797 (clock tree and global route of run r5), f3b4671 (its detailed
+routing) or 828dcab (target scripts), in the runs recorded in runs/, unless a
+row names another commit.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
