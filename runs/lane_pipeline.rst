@@ -122,7 +122,7 @@ Run r4, commit 399ec09 with the flow of commit 4b37224:
      - -0.01 ns
      - -41.5 ps
 
-The lane now meets the milestone's bound of 5% of the period (-49 ps) at
+The lane now stays within 5% of the period after placement (-49 ps) at
 978.8 ps. At 941 ps run r4 misses by 41.5 ps on the same database, which was
 repaired for 978.8 ps only.
 
