@@ -153,12 +153,17 @@ violations, almost all of them on M2 and M3::
     Short                0      1   3944    117    964     22     82     22     80      0      0
     eolKeepOut           0      0  25152      0   2140      0    446      0      9      0      0
 
-The count rose in three steps of about 10,700 (at 30%, 60% and 80% of the
-pass), which points at a few dense regions rather than the whole lane. Global
+The log updates the count in three steps of about 10,700 (at 30%, 60% and
+80% of the pass), so it does not show where the violations lie. Global
 routing had put M2 at 30% and M3 at 45% use, so the routing resources
 themselves are not short. M2 end-of-line keep-outs at 45% cell utilization
-with 168,000 small cells point at pin access between abutting cells. We have
-not yet located the regions. The run went on into its second pass, and
+with 168,000 small cells point at pin access between abutting cells. A count
+of signal pins in 10 um bins of the global-route database gives 11.2 pins per
+um2 on average and up to 19.5, with cell area up to 75% of the bin in the
+south band near the centre (x 50 to 70 um), where the input registers and the
+``clk``, ``rst_n`` and ``scan_en`` pins sit, and about 55 to 60% in the
+densest bins elsewhere. We have not yet matched the violations to these
+bins, since the router writes its markers only at its report steps. The run went on into its second pass, and
 excerpts/lane_drt_r5.txt holds the log lines.
 
 Target scripts after global routing
