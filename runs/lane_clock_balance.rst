@@ -158,7 +158,8 @@ The log updates the count in three steps of about 10,700 (at 30%, 60% and
 routing had put M2 at 30% and M3 at 45% use, so the routing resources
 themselves are not short. M2 end-of-line keep-outs at 45% cell utilization
 with 168,000 small cells point at pin access between abutting cells. A count
-of signal pins in 10 um bins of the global-route database gives 11.2 pins per
+of signal pins in 10 um bins of the global-route database
+(scripts/pin_density.py, a diagnostic run by hand) gives 11.2 pins per
 um2 on average and up to 19.5, with cell area up to 75% of the bin in the
 south band near the centre (x 50 to 70 um), where the input registers and the
 ``clk``, ``rst_n`` and ``scan_en`` pins sit, and about 55 to 60% in the
