@@ -94,8 +94,8 @@ $(LANE_STAMPS)/place-%: $(LANE_STAMPS)/global_place-$(LANE_GLOBAL_PLACE_KEY)
 # The tree and routing run on eight threads, beside the reports and views that the other stages leave time for.
 LANE_LATE_STAGES := $(LANE_STAMPS)/cts-% $(LANE_STAMPS)/global_route-% $(LANE_STAMPS)/route-% $(LANE_STAMPS)/final-%
 $(LANE_LATE_STAGES): LANE_THREADS := 8
-# Detailed routing on eight threads grew past 38 GB by 30% of its first pass and was killed for memory.
-$(LANE_STAMPS)/route-%: LANE_THREADS := 4
+# Detailed routing held 47 GB at the end of its first pass in run r5, and the same memory at 10% on four
+# threads as on eight. The build machine needs swap beside its 47 GB of memory for it.
 
 $(LANE_STAMPS)/cts-%: $(LANE_STAMPS)/place-$(LANE_PLACE_KEY)
 	rm -f $(LANE_STAMPS)/cts-* $(LANE_STAMPS)/global_route-* $(LANE_STAMPS)/route-* $(LANE_STAMPS)/final-*

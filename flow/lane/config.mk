@@ -67,7 +67,13 @@ export POST_FLOORPLAN_TCL = $(LANE_FLOW_DIR)/scan_swap.tcl
 export POST_GLOBAL_PLACE_TCL = $(LANE_FLOW_DIR)/scan_stitch.tcl
 
 # PLACEMENT
-export PLACE_DENSITY = 0.62
+# Run r5 packed the cells at 62% around the centre, up to 75% after repair, with 11 to 19 signal pins
+# per um2, and its first routing pass left 54,000 violations, most of them M2 end-of-line keep-outs
+# between abutting cells. One site of padding on each side keeps a gap between neighbours, and the
+# density target then spreads the real cell area to about half of each bin.
+export PLACE_DENSITY = 0.60
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 # The routability loop of the global placer did not settle at this size (overflow about 160 through many
 # inflation rounds, 40 minutes), so the lane is placed by density and timing alone.
 export GPL_ROUTABILITY_DRIVEN = 0
