@@ -66,14 +66,19 @@ proc clock_route { name net points } {
 }
 
 # One branch of the binary tree: a node at x feeds the middle of each half of
-# the lane pins, and a node over two pins feeds them directly.
+# the lane pins, and a node over two pins feeds a buffer beside each of them.
+# Driven straight from the node, 90 um away, a lane pin and the start of its
+# delay line saw up to 390 ps of slew at the slow corner on global-route
+# wires, where the lane's views assume a sharp edge.
 proc clock_tree { net x name pins } {
   set y $::trunk(strip_y)
   set half [expr { [llength $pins] / 2 }]
   foreach side {west east} group [list [lrange $pins 0 [expr { $half - 1 }]] [lrange $pins $half end]] {
     if { [llength $group] == 1 } {
-      [lindex $group 0 1] disconnect
-      [lindex $group 0 1] connect $net
+      lassign [lindex $group 0] pin_x pin
+      set leaf [clock_route ${name}_$side $net [list [list $x $y] [list $pin_x $y]]]
+      $pin disconnect
+      $pin connect $leaf
       continue
     }
     set centre [expr { ([lindex $group 0 0] + [lindex $group end 0]) / 2 }]

@@ -149,6 +149,12 @@ read_sdc $::env(TOP_SDC)
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 slack_report "before repair"
+# HOLD BUFFERS IN LVT
+# The resizer picks its hold buffer by delay per area, which is BUFx2 in RVT.
+# With the derates, each ps that it adds to a sample input at the fast corner
+# then costs about 2.5 ps of setup at the slow corner, and the repair stopped
+# with lane 0's in_data 20 ps short. The LVT buffers cost less setup per ps.
+set_dont_use [get_lib_cells */BUF*_ASAP7_75t_R]
 # The sample inputs' hold at the fast corner takes a few buffers each, more
 # than the resizer's default share of new buffers allows. Setup keeps 20 ps
 # here for the longer wires of global routing, or the repair there removes

@@ -1,6 +1,8 @@
 TOP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 TOP_FLOW := $(TOP_ROOT)/flow/top
 TOP_BUILD ?= $(TOP_ROOT)/build/top
+# ORFS runs in its own folder, so a relative build folder from the command line is made absolute.
+override TOP_BUILD := $(abspath $(TOP_BUILD))
 TOP_RESULTS = $(TOP_BUILD)/results/asap7/mactan/base
 TOP_STAMPS = $(TOP_BUILD)/stamps
 TOP_FLOW_HOME ?= $(or $(FLOW_HOME),/opt/orfs/flow)

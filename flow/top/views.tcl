@@ -43,9 +43,11 @@ set file [open $views_sdc w]
 puts $file [join $kept "\n"]
 close $file
 
+# The parasitics go in ahead of the constraints, as sign-off reads them, so
+# that at_mean_arrival picks the reference register on the extracted wires.
+read_spef $::env(TOP_SPEF)
 set ::clock_tree_built 1
 read_sdc $views_sdc
-read_spef $::env(TOP_SPEF)
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
