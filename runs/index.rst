@@ -228,6 +228,66 @@ tree. A dash means the stage was not reached or the figure does not apply.
      - 54,324 violations (M2 end-of-line keep-out 25,152)
      - 47.3 GB peak, 44.8 min for the pass
      - lane_clock_balance.rst
+   * - Lane r6, padded placement (flow 5768edb)
+     - 399ec09
+     - detailed placement
+     - -5.0
+     - 
+     - 
+     - 
+     - 
+     - densest bins 41 to 45% cell area
+     - lane_route.rst
+   * - Lane r6, clock tree and repair
+     - 399ec09
+     - clock tree with setup and hold repair
+     - -39.1
+     - -0.83
+     - +9.8 ps
+     - not run
+     - not run
+     - 17 delay buffers, 8 gates moved, 9,191 hold buffers
+     - lane_route.rst
+   * - Lane r6, global route and repair
+     - 399ec09
+     - global route
+     - -55.6
+     - -3.18
+     - +9.7 ps
+     - 0 (31.9% used)
+     - not run
+     - 
+     - lane_route.rst
+   * - Lane r6, detailed routing, fill and GDS (eight threads)
+     - 399ec09
+     - GDS and hand-off views
+     - 
+     - 
+     - 
+     - 
+     - 0 after six passes, 47.8 GB peak
+     - 171,339 cells, 45.7% routed
+     - lane_route.rst
+   * - Lane r6, sign-off run, both modes
+     - 399ec09
+     - signoff run (FAIL on 17 stale pending rows, since removed)
+     - -31.6
+     - -0.99
+     - -8.8 ps func, -42.6 ps shift
+     - 
+     - DRC and LVS pass
+     - 22,410 um2 cells, 85.1 mW
+     - lane_route.rst
+   * - Top on the lane's r6 views (flow 01bd65d)
+     - 399ec09
+     - global route
+     - -28.5
+     - -0.04
+     - +10.1 ps
+     - 0
+     - not run
+     - 14,424 hold buffers after the tree
+     - lane_route.rst
    * - Scan shift and reset simulations, placed netlists of both levels (flow 170b9a1)
      - 399ec09
      - placed netlist simulation

@@ -51,17 +51,20 @@ OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), Yosys with
 command `signoff`, which is the project's only sign-off. Only a run that ends in
 SIGNOFF PASS is signed off.
 
+The lane's detailed routing needs about 50 GB of memory, more than the build
+machine's 47 GB, so that machine has 40 GB of swap besides. CI does not route.
+
 ## Status
 
 The design is not signed off. This revision holds the full-size RTL of both
 levels, the reference model and its vectors, the testbench, the constraints,
-the flows through placement for both levels and through global routing for
-the lane, the lane's detailed routing stage, the hand-off view and sign-off
-targets, and the project's own target scripts and simulations. Figures come
-from the RTL of commit 399ec09 and the flow of commit 4b37224 (placement),
-49f1797 (clock tree and global route of run r5), f3b4671 (its detailed
-routing) or 828dcab (target scripts), in the runs recorded in runs/, unless a
-row names another commit.
+the lane's flow to GDS and hand-off views, the top's flow through global
+routing on those views (its detailed routing and GDS targets are written but
+not yet run to the end), the sign-off targets, and the project's own target
+scripts and simulations. Lane figures come from the RTL of commit 399ec09
+and the flow of commit 5768edb (run r6, runs/lane_route.rst), with its
+sign-off run on the routed lane; earlier figures name their run. The top's
+figures come from the flow of commit 01bd65d on the lane's run r6 views.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -75,15 +78,17 @@ row names another commit.
 | Lane cells | 26,000 planned (52,000 in the limits) | 160,521 at three sections | runs/lane_pipeline.rst |
 | Top cells, own logic | 14,000 planned (28,000 in the limits) | 18,114 (correlator 16,196) | runs/top_place.rst |
 | SRAMs | 80 | 64 (8 a lane at three sections) | runs/lane_synthesis.rst |
-| Lane outline | twice as tall as wide, 52% routed | 164.2 x 324.0 um, 43.0% placed, 45.5% after global route (run r5) | runs/lane_clock_balance.rst |
+| Lane outline | twice as tall as wide, 52% routed | 164.2 x 324.0 um, 45.7% routed without taps, outside our 49 to 55% band (run r6) | runs/lane_route.rst |
 | Top outline, channels | about 4.5 to 1, channels at most 12 um | 1467.5 x 343.2 um, 4.28 to 1, channels 11.2 um | runs/top_place.rst |
-| Lane after clock tree and repair at SS | 979 ps (timed at 978.8) | WNS -40.3 ps, TNS -0.35 ns, hold +9.8 ps (run r5) | runs/lane_clock_balance.rst |
-| Lane after global route at SS | 979 ps (timed at 978.8) | WNS -52.7 ps, TNS -1.94 ns, hold +10.0 ps, no overflow, 41 slew misses up to 12 ps (run r5) | runs/lane_clock_balance.rst |
-| Lane clock tree | skew and insertion reported | SS 395 ps mean insertion, 65 ps skew; FF 249 ps, 58 ps (scripts/clock_report.tcl, run r5 after global route, placement parasitics) | runs/lane_clock_balance.rst |
-| SLVT share | at most 15% (base) | 0% on the lane, the placed top and the chip (1,372,019 cells counted, run r5 and the top on its placed views) | runs/lane_clock_balance.rst |
+| Lane after clock tree and repair at SS | 979 ps (timed at 978.8) | WNS -39.1 ps, TNS -0.83 ns, hold +9.8 ps (run r6) | runs/lane_route.rst |
+| Lane after global route at SS | 979 ps (timed at 978.8) | WNS -55.6 ps, TNS -3.18 ns, hold +9.7 ps, no overflow, no slew miss (run r6) | runs/lane_route.rst |
+| Lane detailed routing | no violations | 0 after six passes, 93 min on eight threads, 47.8 GB peak (run r6) | runs/lane_route.rst |
+| Routed lane at sign-off | 979 ps, both modes, every corner | setup -31.6 ps at SS (123 endpoints, TNS -0.99 ns); hold -8.8 ps at FF on 9 sample inputs, -42.6 ps on scan_en in shift mode (signoff run of run r6) | runs/lane_route.rst |
+| Lane clock tree | skew and insertion reported | SS 411 ps mean insertion, 70 ps skew; FF 257 ps, 52 ps (scripts/clock_report.tcl on the routed lane with its SPEF, run r6); 27 clock pins over the 60 ps slew limit at TT | runs/lane_route.rst |
+| Lane IR drop, DRC, LVS | sign-off | IR drop 1.22% (VDD) and 1.13% (VSS) with supplies at the M6 pins, 85 mW; DRC and LVS pass (signoff run of run r6, with the notes in the record) | runs/lane_route.rst |
+| Top after global route on the routed lane's views at SS | 979 ps (timed at 978.8) | WNS -28.5 ps in lane 7's reset hop, TNS -0.04 ns, hold +10.1 ps (flow 01bd65d) | runs/lane_route.rst |
+| SLVT share | at most 15% (base) | 0% on the routed lane (171,339 cells, run r6); 0% on the placed top and the chip (1,372,019 cells counted with run r5) | runs/lane_route.rst |
 | Scan shift, reset X check | every chain, no control output unknown | pass on the placed netlists of both levels | runs/scan_and_reset_sim.rst |
-| Lane detailed routing | no violations | 54,324 violations after the first pass, 47.3 GB (run r5, four threads) | runs/lane_clock_balance.rst |
-| IR drop, DRC, LVS | sign-off | not reached | |
 
 Closed in this revision:
 
