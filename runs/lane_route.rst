@@ -222,7 +222,11 @@ antenna violation, and the top ends at -28.5 ps setup (TNS -0.04 ns) in lane
     slow  setup    -28.5 ps at u_reset_control/g_branch[7].u_first/rst_n_out$_DFF_P_/D
     fast  hold      10.1 ps at u_correlator/decision_window[52]$_DFFE_PP_/SI
 
-The top's detailed routing, GDS, views and sign-off run were not started.
+We then started the top's detailed routing (``make top-route``, four
+threads) beside a CI run. Its first pass took 28 minutes at 10.7 GB and left
+6,711 violations, and the second pass had brought the count to about 4,100
+at 30% when we stopped it before landing. The top's GDS, views and sign-off
+run were not reached.
 
 Open
 ----

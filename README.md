@@ -106,7 +106,12 @@ Closed in this revision:
 - `signoff run --early` passes (PARTIAL) on the globally placed lane and on
   the top's synthesized netlist.
 - The lane's clock tree with its gated branches balanced after the tree, the
-  `scan_en` buffer tree, and global routing without overflow (run r5).
+  `scan_en` buffer tree, and global routing without overflow.
+- The lane routed without violations, with fill, GDS and hand-off views
+  (run r6), and a whole sign-off run on it in both modes: DRC, LVS, IR drop,
+  routing, antenna, gate-level simulation and equivalence pass
+  (runs/lane_route.rst).
+- The top through global routing on the routed lane's views.
 - Scan shift and four-state reset simulations of both levels, and the target
   scripts for utilization, channels, outline, SLVT share and clock skew, each
   seen to fail on a damaged input. `make signoff` runs both levels to GDS and
@@ -130,16 +135,21 @@ Open, each with its row in signoff/pending where the sign-off command judges it:
 - CI takes 30 to 80 minutes on a clean checkout (30.3 minutes for commit
   828dcab, 79.6 for 4b37224) against an
   aim of 20 minutes. Lane synthesis and global placement take most of it.
-- After global routing the lane misses 978.8 ps by 52.7 ps, in the powers
-  unit's `work_power` register and the register readback, where leaves of one
-  branch still differ by up to 65 ps. 41 pins in section 0 exceed the slew
-  limit by up to 12 ps (runs/lane_clock_balance.rst).
-- The lane's detailed routing ends its first pass with 54,324 violations,
-  most of them M2 end-of-line keep-outs, and needs 47 GB, the whole of the
-  build machine's memory. The first attempt on eight threads beside a CI run
-  was killed for memory; the run on four threads used swap added on the
-  build machine and had not finished at this revision. GDS,
-  hand-off views, the sign-off runs of both levels, flat timing and the top's
-  clock trunk and routing on the lane's final views follow.
+- The routed lane misses 978.8 ps by 31.6 ps at sign-off, from the powers
+  unit's `term_step` register, and misses hold by 8.8 ps on nine sample
+  inputs and by 42.6 ps on `scan_en` in shift mode. 27 clock pins exceed the
+  60 ps slew limit at TT, and `scan_en` and the `scan_out` ports have no port
+  buffer. An ECO stage on the routed database is the next step.
+- The sign-off run on the lane ended in FAIL on 17 pending rows that no
+  longer covered a failure. We removed them and have not run the command
+  again.
+- The routed lane fills 45.7% of its core, outside our band of 52% +-3
+  points, so the lane floorplan check fails on the routed database.
+- The lane's detailed routing needs 48 GB, more than the build machine's
+  memory, and runs with swap.
+- The top misses by 28.5 ps at global route in lane 7's reset hop. Its
+  detailed routing was stopped in its second pass (6,711 violations after
+  the first). Its GDS, views and sign-off run, flat timing, the
+  routed-netlist simulations and `make signoff` have not been run.
 - RTL freeze is not declared, since the section's cost still calls for an RTL
   change.
