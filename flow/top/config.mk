@@ -86,10 +86,13 @@ export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route_post.tcl
 # The lane's routed GDS is merged into the top's. Until the lane has one, the
 # merge fails, unless TOP_GDS_WITHOUT_LANE = 1 leaves the lane an empty cell
 # for an early look.
+# The lane's register files are the platform's fakeregfile_64x64, which has no layout, so they stay
+# empty cells inside the lane's GDS, as they do in the lane's own merge.
 TOP_LANE_GDS ?= $(TOP_LANE_VIEWS)/mactan_lane.gds
 ifeq ($(TOP_GDS_WITHOUT_LANE),1)
-export GDS_ALLOW_EMPTY = mactan_lane
+export GDS_ALLOW_EMPTY = mactan_lane|fakeregfile.*
 else
+export GDS_ALLOW_EMPTY = fakeregfile.*
 export ADDITIONAL_GDS = $(TOP_LANE_GDS)
 endif
 export POST_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final_report_post.tcl

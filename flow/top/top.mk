@@ -145,8 +145,10 @@ top-report: $(TOP_RESULTS)/3_place.odb
 	env TMPDIR=/tmp openroad -no_init -threads 4 -exit -python $(TOP_ROOT)/scripts/vt_share.py \
 	  $(TOP_RESULTS)/3_place.odb 15 > $(TOP_BUILD)/reports/vt_share.rpt
 
-top-picture: $(TOP_RESULTS)/3_place.odb
-	env TOP_ODB=$(TOP_RESULTS)/3_place.odb TOP_PICTURE=$(TOP_BUILD)/reports/placed QT_QPA_PLATFORM=offscreen \
+# TOP_PICTURE_STAGE = 6_final draws the routed top.
+TOP_PICTURE_STAGE ?= 3_place
+top-picture: $(TOP_RESULTS)/$(TOP_PICTURE_STAGE).odb
+	env TOP_ODB=$< TOP_PICTURE=$(TOP_BUILD)/reports/$(TOP_PICTURE_STAGE) QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -threads 4 -gui $(TOP_FLOW)/picture.tcl
 
 -include $(TOP_FLOW)/backend.mk
