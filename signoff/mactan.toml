@@ -44,12 +44,60 @@ lef = "build/top/lane_views/mactan_lane.lef"
 gds = "build/top/lane_views/mactan_lane.gds"
 lib = { slow = "build/top/lane_views/mactan_lane_SS.lib", typical = "build/top/lane_views/mactan_lane_TT.lib", fast = "build/top/lane_views/mactan_lane_FF.lib" }
 
+# STRUCTURE
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock tree to another"
+
+[[allow]]
+what = "unread_input"
+names = ["hburst", "hprot", "hmastlock", "htrans[0]"]
+reason = "the AHB-Lite slave ignores burst, protection and lock, and starts a transfer on htrans[1] alone, since SEQ and NONSEQ are handled alike and BUSY reads as idle"
+
 # CROSSINGS
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
 reason = "the core reset is asynchronous and passes the reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_bridge_core.u_hresetn_sync.first_stage"]
+reason = "the AHB reset enters the core clock domain through the bridge's two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset_control.core_ready"]
+reason = "the core's ready flag holds the AHB side of the bridge in reset and passes a two-stage synchronizer on hclk"
+
+# AHB BRIDGE
+# A request toggles on hclk and is seen through a synchronizer on clk, and the acknowledge returns the same way.
+# The address, data and response words are held until the other side has captured them.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge_ahb.request", "u_bridge_core.acknowledge"]
+reason = "request and acknowledge of the bridge handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge_ahb.request_write", "u_bridge_ahb.request_wdata", "u_bridge_ahb.request_addr"]
+reason = "the request words are held on hclk until the acknowledge returns, and clk captures them only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge_core.response_error", "u_bridge_core.response_rdata"]
+reason = "the response is held on clk while the acknowledge is high, and hclk takes it only after the synchronized acknowledge"
+
+# SCAN IN FUNCTIONAL MODE
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["g_lane[*].u_lane.scan_in"]
+modes = ["func"]
+reason = "scan_in reaches each lane's first scan flop, whose scan input is selected only with scan_en at 1"
 
 # SCAN
 [[inserted]]
