@@ -298,3 +298,53 @@ tree. A dash means the stage was not reached or the figure does not apply.
      - 
      - lane 8 chains of 1,642, top 8 of 13,136 and 1 of 1,999, no X after reset
      - scan_and_reset_sim.rst
+   * - Lane r6 ECO, edits and routing (flow 57c8c53)
+     - 399ec09
+     - edits; routing failed in both attempts
+     - -6.1 (estimated)
+     - -0.01 (estimated)
+     - +8.0 ps (estimated)
+     - 
+     - 1,890,348 at 30% of the first pass
+     - 167 new cells, 341 resized
+     - lane_eco.rst
+   * - Top t1 on the lane's r6 views (flow 1e17635)
+     - 399ec09
+     - GDS and hand-off views
+     - -65.5
+     - -1.52
+     - -7.8 ps
+     - 0
+     - 0 after seven passes, 10.8 GB peak
+     - 39,852 own cells
+     - top_route.rst
+   * - Top t1, sign-off run, both modes
+     - 399ec09
+     - signoff run (FAIL, partly on stale pending rows, since removed or reworded)
+     - -65.5
+     - -1.52
+     - -6.7 ps func, -1,143 ps shift
+     - 
+     - DRC and LVS pass (1,029 of 5,145 windows)
+     - 696.4 mW, die 503,603 um2
+     - top_route.rst
+   * - Flat timing, top t1 with eight r6 lanes
+     - 399ec09
+     - ``make flat-timing``
+     - -65.5
+     - -9.42
+     - -44.2 ps func (FF), -1,136 ps shift (SS)
+     - 
+     - 
+     - 1,415,689 leaf instances
+     - top_route.rst
+   * - Scan shift and reset simulations, routed netlists (r6 and t1)
+     - 399ec09
+     - routed netlist simulation
+     - 
+     - 
+     - 
+     - 
+     - 
+     - all 17 chains and both reset checks pass
+     - scan_and_reset_sim.rst

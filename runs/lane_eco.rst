@@ -94,6 +94,14 @@ violations come from the kept wiring as the router reads it, not from the
 nets it routes. We stopped the run after 16 minutes. The router writes its
 violation report only at the end, so we have not seen where they lie.
 
+A probe then read the unedited r6 database the same way, with every net
+keeping its wires and dropping its guides but one net, whose wire we
+removed. Its first pass had 160 violations at the same 30% point, with the
+same memory. Reading a routed lane in a new session is therefore sound, and
+the 1.89 million violations come from the edited database: from the cells
+that the edits resized or moved, the fillers that the edit session removed,
+or the wires it destroyed.
+
 Report lines are in runs/excerpts/lane_eco_r6.txt.
 
 Open
@@ -101,10 +109,11 @@ Open
 
 - The edited database is not routed, so no slack after the ECO exists.
   The estimated figures above leave out the wires of 1,489 nets.
-- The next attempts are a router pass over the unedited r6 database, to
-  see whether reading a routed lane alone gives these violations, and a
-  full reroute with every wire removed and the guides kept, which needs
-  about 95 minutes and the whole machine's memory.
+- The next step is to find what in the edited database the router objects
+  to, by routing it in pieces of the die, with the violation report written
+  after the first pass. A full reroute with every wire removed and the
+  guides kept is the fallback, which needs about 95 minutes and the whole
+  machine's memory.
 - Repairing ``scan_en`` hold belongs in the flow after the tree, where the
   input delay should be set before ``scan_en`` is freed. We left that
   stage unchanged, so that its key and run r6 still match.

@@ -196,17 +196,51 @@ build folder. All four fail.
 A missing chain report or tool also fails, as ``FAIL no chain report`` and
 ``FAIL yosys read_liberty cannot start``.
 
+Routed netlists
+---------------
+
+We ran both checks again on the final netlists of the routed lane (run r6)
+and the routed top (run t1) with the default targets (``make scan-sim-lane
+scan-sim-top xcheck-lane xcheck-top``). Each chain shifted its full length
+with the clock tree, the hold buffers and the port buffers in place:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Chains or runs
+     - Result
+     - Time
+   * - Lane scan shift
+     - 8 chains of 1,642 flops, non-inverting
+     - PASS
+     - 35 s
+   * - Top scan shift
+     - 8 chains of 13,136 flops through the lanes, and chain 8 of 1,999 flops
+       with 84 lockup latches, inverting
+     - PASS
+     - 1,258 s
+   * - Lane reset X check
+     - one run
+     - PASS
+     - 84 s
+   * - Top reset X check
+     - four runs, two lanes as netlists in each
+     - PASS
+     - 421 s
+
 What was not covered
 --------------------
 
-- The netlists are placed, not routed. They have no clock tree and no hold
-  buffers, so both checks must run again on the routed netlists.
+- The placed netlists had no clock tree and no hold buffers. The routed
+  ones have both, but the simulations still carry no delays.
 - The simulations have no delays. Hold on the chains, clock skew and the half
   cycle of the lockup latches are not seen.
 - Two flops swapped inside one chain shift the same data. Only the chain
   report's first and last flop would show such a swap, and only at an end.
 - The lockup latch comes from its Liberty view, whose model holds rather than
-  turns X on an unknown clock. Chain 8's 56 latches are checked for data only.
+  turns X on an unknown clock. Chain 8's 84 latches on the routed top are
+  checked for data only.
 - Only shift is simulated. Capture with ``scan_en`` low and patterns for test
   are not.
 - The reset check reads outputs only, for one reset from power-up with both

@@ -34,7 +34,11 @@ for the placed lane, `make lane-cts`, `make lane-global-route`, `make
 lane-route` and `make lane-final` for its clock tree, routing and GDS (each
 stage reruns only when the content of its inputs changes), `make top-place`, `make top-report` and `make top-picture` for
 the top. `make lane-views` writes the lane's hand-off views from its final
-database. `make scan-sim-lane`, `scan-sim-top`, `xcheck-lane`, `xcheck-top`,
+database, and `make top-views` takes the top on them to GDS and its own
+views (`make top-picture TOP_PICTURE_STAGE=6_final` draws the routed top).
+`make lane-eco` edits the routed lane and routes it again, but its routing
+does not finish yet (runs/lane_eco.rst), so `make lane-final` reads the
+stock routed lane. `make scan-sim-lane`, `scan-sim-top`, `xcheck-lane`, `xcheck-top`,
 `flat-timing`, `lane-floorplan-check`, `top-floorplan-check`,
 `vt-share-check`, `lane-clock-report` and `top-clock-report` run the
 project's own checks, and `make signoff` rebuilds both levels to GDS and runs
@@ -58,13 +62,14 @@ machine's 47 GB, so that machine has 40 GB of swap besides. CI does not route.
 
 The design is not signed off. This revision holds the full-size RTL of both
 levels, the reference model and its vectors, the testbench, the constraints,
-the lane's flow to GDS and hand-off views, the top's flow through global
-routing on those views (its detailed routing and GDS targets are written but
-not yet run to the end), the sign-off targets, and the project's own target
-scripts and simulations. Lane figures come from the RTL of commit 399ec09
-and the flow of commit 5768edb (run r6, runs/lane_route.rst), with its
-sign-off run on the routed lane; earlier figures name their run. The top's
-figures come from the flow of commit 01bd65d on the lane's run r6 views.
+the flows of both levels to GDS and hand-off views, the sign-off targets, and
+the project's own target scripts and simulations. Lane figures come from the
+RTL of commit 399ec09 and the flow of commit 5768edb (run r6,
+runs/lane_route.rst), with its sign-off run on the routed lane. The top's
+routed figures come from the flow of commit 1e17635 on the lane's run r6
+views (run t1, runs/top_route.rst), with the first whole sign-off run of the
+routed top, flat timing and the routed-netlist simulations of both levels.
+Earlier figures name their run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -76,10 +81,10 @@ figures come from the flow of commit 01bd65d on the lane's run r6 views.
 | Mutants | 26 of 30, 14 of 20 in control logic | top 26 of 30 and 20 of 20, lane 29 of 30 and 17 of 20 (CI run of 4b37224) | runs/mutants.rst |
 | Coverage | 90% of lines and branches | top 98.1% and 96.8%, lane 99.0% and 96.8% (clean-checkout CI run of 57f6488) | runs/mutants.rst |
 | Lane cells | 26,000 planned (52,000 in the limits) | 160,521 at three sections | runs/lane_pipeline.rst |
-| Top cells, own logic | 14,000 planned (28,000 in the limits) | 18,114 (correlator 16,196) | runs/top_place.rst |
+| Top cells, own logic | 14,000 planned (28,000 in the limits) | 18,114 at synthesis (correlator 16,196); 39,852 on the routed top, 22,558 of them timing repair buffers (run t1) | runs/top_route.rst |
 | SRAMs | 80 | 64 (8 a lane at three sections) | runs/lane_synthesis.rst |
 | Lane outline | twice as tall as wide, 52% routed | 164.2 x 324.0 um, 45.7% routed without taps, outside our 49 to 55% band (run r6) | runs/lane_route.rst |
-| Top outline, channels | about 4.5 to 1, channels at most 12 um | 1467.5 x 343.2 um, 4.28 to 1, channels 11.2 um | runs/top_place.rst |
+| Top outline, channels | about 4.5 to 1, channels at most 12 um | 1467.5 x 343.2 um, 4.28 to 1, channels 11.2 um; on the routed top 7 repair buffers stand in the channels, which fails our check (run t1) | runs/top_route.rst |
 | Lane after clock tree and repair at SS | 979 ps (timed at 978.8) | WNS -39.1 ps, TNS -0.83 ns, hold +9.8 ps (run r6) | runs/lane_route.rst |
 | Lane after global route at SS | 979 ps (timed at 978.8) | WNS -55.6 ps, TNS -3.18 ns, hold +9.7 ps, no overflow, no slew miss (run r6) | runs/lane_route.rst |
 | Lane detailed routing | no violations | 0 after six passes, 93 min on eight threads, 47.8 GB peak (run r6) | runs/lane_route.rst |
@@ -87,8 +92,13 @@ figures come from the flow of commit 01bd65d on the lane's run r6 views.
 | Lane clock tree | skew and insertion reported | SS 411 ps mean insertion, 70 ps skew; FF 257 ps, 52 ps (scripts/clock_report.tcl on the routed lane with its SPEF, run r6); 27 clock pins over the 60 ps slew limit at TT | runs/lane_route.rst |
 | Lane IR drop, DRC, LVS | sign-off | IR drop 1.22% (VDD) and 1.13% (VSS) with supplies at the M6 pins, 85 mW; DRC and LVS pass (signoff run of run r6, with the notes in the record) | runs/lane_route.rst |
 | Top after global route on the routed lane's views at SS | 979 ps (timed at 978.8) | WNS -28.5 ps in lane 7's reset hop, TNS -0.04 ns, hold +10.1 ps (flow 01bd65d) | runs/lane_route.rst |
-| SLVT share | at most 15% (base) | 0% on the routed lane (171,339 cells, run r6); 0% on the placed top and the chip (1,372,019 cells counted with run r5) | runs/lane_route.rst |
-| Scan shift, reset X check | every chain, no control output unknown | pass on the placed netlists of both levels | runs/scan_and_reset_sim.rst |
+| Top detailed routing | no violations | 0 after seven passes, 33 min on eight threads, 10.8 GB peak (run t1) | runs/top_route.rst |
+| Routed top at sign-off | 979 ps, both modes, every corner | setup -65.5 ps at SS in func (84 endpoints, TNS -1.52 ns); hold -6.7 ps at FF on lane 0's `in_data[290]`; in shift mode hold -1.14 ns into the bridge's request synchronizer and output hold -0.88 ns on `hresp` (signoff run of run t1) | runs/top_route.rst |
+| Top clock tree | skew and insertion reported | clk registers 1,274 ps mean insertion and 70.4 ps skew at SS, lane clock pins 847 ps with 67.8 ps spread, hclk 115 ps and 6.2 ps (scripts/clock_report.tcl on the routed top, run t1) | runs/top_route.rst |
+| Top IR drop, DRC, LVS | sign-off | IR drop 1.07% (VDD) and 1.04% (VSS) with supplies at the M7 pins, 696.4 mW with the eight lanes at TT; DRC passes on 1,029 of 5,145 windows (343,105 markers in 17 rules that stock blocks break too, not judged); LVS passes by pin tracing, since the kit has no LVS deck (signoff run of run t1) | runs/top_route.rst |
+| Flat timing, both levels | every corner and mode | at SS in func setup -65.5 ps (TNS -9.42 ns with the lanes' own misses) and hold -0.1 ps; at FF in func hold -44.2 ps on lane inputs (TNS -53.6 ns), 37 ps worse than through the lane's view; in shift mode hold -1,136 ps at SS (make flat-timing on runs t1 and r6) | runs/top_route.rst |
+| SLVT share | at most 15% (base) | 0% on the routed lane (171,339 cells, run r6), the routed top (39,852 cells) and the chip (1,410,564 cells, run t1) | runs/top_route.rst |
+| Scan shift, reset X check | every chain, no control output unknown | pass on the routed netlists of both levels: lane 8 chains of 1,642 flops, top 8 chains of 13,136 through the lanes and chain 8 of 1,999 with 84 lockup latches (runs r6 and t1) | runs/scan_and_reset_sim.rst |
 
 Closed in this revision:
 
@@ -111,12 +121,18 @@ Closed in this revision:
   (run r6), and a whole sign-off run on it in both modes: DRC, LVS, IR drop,
   routing, antenna, gate-level simulation and equivalence pass
   (runs/lane_route.rst).
-- The top through global routing on the routed lane's views.
-- Scan shift and four-state reset simulations of both levels, and the target
-  scripts for utilization, channels, outline, SLVT share and clock skew, each
-  seen to fail on a damaged input. `make signoff` runs both levels to GDS and
-  all of these (doc/plan.rst, "Measured by our scripts"); it has not yet been
-  run whole.
+- The top routed without violations on the lane's run r6 views, with fill,
+  GDS and hand-off views (run t1), and a whole sign-off run on it in both
+  modes: LVS, IR drop, routing, antenna, parasitics, corners, macros,
+  placement, grid, size, power, gate-level simulation, equivalence, bench,
+  coverage and mutants pass, with the details in runs/top_route.rst.
+- Flat timing of the whole design at both corners and modes, from the top's
+  and the lane's final netlists and parasitics.
+- Scan shift and four-state reset simulations of both levels on the routed
+  netlists, and the target scripts for utilization, channels, outline, SLVT
+  share and clock skew on the routed databases, each seen to fail on a
+  damaged input. `make signoff` runs both levels to GDS and all of these
+  (doc/plan.rst, "Measured by our scripts"); it has not been run whole.
 
 Open, each with its row in signoff/pending where the sign-off command judges it:
 
@@ -126,20 +142,24 @@ Open, each with its row in signoff/pending where the sign-off command judges it:
 - At 941 ps the placed lane misses by 41.5 ps, in the powers unit's
   multiplier, the group sums' first stage and the values into the correction
   register.
-- The top's chain 8 crosses between the clk and hclk trees with 56 lockup
-  latches; the scan script needs grouping by clock root.
+- The top's chain 8 crosses between the clk and hclk trees with 84 lockup
+  latches, and it holds the first stages of the bridge's request and
+  acknowledge synchronizers, which the crossings check fails. The top's
+  stitch needs grouping by clock root and must leave synchronizer stages out.
 - Four lane mutants and four top mutants survive within the bars; the top is at its bar of 26, and the L5 reset check lost its mutant to the R1 fix
   (runs/mutants.rst).
 - The streams rely on the SRAM holding its output across idle cycles (plan,
   "Lane pipeline").
 - CI takes 30 to 80 minutes on a clean checkout (30.3 minutes for commit
-  828dcab, 79.6 for 4b37224) against an
+  828dcab, 79.6 for 4b37224, 57.3 for fed78b0 beside a sign-off run) against an
   aim of 20 minutes. Lane synthesis and global placement take most of it.
 - The routed lane misses 978.8 ps by 31.6 ps at sign-off, from the powers
   unit's `term_step` register, and misses hold by 8.8 ps on nine sample
   inputs and by 42.6 ps on `scan_en` in shift mode. 27 clock pins exceed the
   60 ps slew limit at TT, and `scan_en` and the `scan_out` ports have no port
-  buffer. An ECO stage on the routed database is the next step.
+  buffer. The ECO stage's edits bring the estimate to -6.1 ps and +8.0 ps
+  of hold, but its routing did not finish in either attempt, so the lane
+  stays at run r6 (runs/lane_eco.rst).
 - The sign-off run on the lane ended in FAIL on 17 pending rows that no
   longer covered a failure. We removed them and have not run the command
   again.
@@ -147,9 +167,27 @@ Open, each with its row in signoff/pending where the sign-off command judges it:
   points, so the lane floorplan check fails on the routed database.
 - The lane's detailed routing needs 48 GB, more than the build machine's
   memory, and runs with swap.
-- The top misses by 28.5 ps at global route in lane 7's reset hop. Its
-  detailed routing was stopped in its second pass (6,711 violations after
-  the first). Its GDS, views and sign-off run, flat timing, the
-  routed-netlist simulations and `make signoff` have not been run.
+- The routed top misses setup by 65.5 ps at SS in the correlator's delta
+  registers, after detailed routing spread the eight lane clock pins over
+  67.8 ps (3.3 ps at global route): the tree's outer branches take 53 to
+  61 ps a buffer stage and the inner ones 37 to 44 over the same 90 um. It
+  misses hold by 6.7 ps at FF on lane inputs, and 70 pins exceed the slew
+  limit. Flat timing finds that hold miss 37 ps worse (-44.2 ps), since it
+  clocks lane 0's input registers later than the lane's view does; we have
+  not traced why.
+- In shift mode the clk tree, which is balanced to the lanes' 1.27 ns of
+  insertion, and the 115 ps hclk tree both carry `scan_clk`. The bridge's
+  crossing paths then miss hold by 1.14 ns, `hresp` misses output hold by
+  0.88 ns, `rst_n` misses removal by 0.24 ns, and the port skew is 1.03 ns
+  against 0.5 ns.
+- The sign-off command's rtl check leaves 19 of the top's 2,064 registers
+  unproved, with the low bits of the correlator's `count[1]` left without a
+  partner. The gate-level bench on the same netlist passes.
+- The top's first whole sign-off run ended in FAIL, much of it on pending
+  rows that no longer covered a failure. We removed or reworded them and
+  have not run the command again.
+- The top is built on the lane's run r6 views, and `make signoff` has not
+  been run whole. From the stage times in runs/ we estimate about eight
+  hours for both levels to GDS and both sign-off runs.
 - RTL freeze is not declared, since the section's cost still calls for an RTL
   change.
