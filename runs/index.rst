@@ -348,3 +348,13 @@ tree. A dash means the stage was not reached or the figure does not apply.
      - 
      - all 17 chains and both reset checks pass
      - scan_and_reset_sim.rst
+   * - Top t1, sign-off run of every check but drc, current settings
+     - 399ec09
+     - signoff run --only (PARTIAL: 23 pass, 6 open on their pending rows)
+     - -65.5
+     - -1.52
+     - -6.7 ps func, -1,143 ps shift
+     - 
+     - not run
+     - 
+     - top_route.rst

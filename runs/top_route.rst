@@ -113,6 +113,13 @@ the request and acknowledge synchronizers are stitched into chain 8, so
 each also feeds a lockup latch. The top's stitch must leave synchronizer
 stages out, and that needs a new placement.
 
+We then ran every check but drc again on the same database (``--only``,
+``-j 8``, 38 minutes), with the pending list, the allowed items and the
+crossing entries brought up to date. It ended SIGNOFF PARTIAL with 23
+checks passing, antenna not applicable (the kit has no antenna rules), and
+rtl, crossings, slack, clocks, electrical and levels open, each on its
+pending row. The DRC result above is from the whole run.
+
 The misses that remain:
 
 - Setup, -65.5 ps at SS in the correlator's delta registers (84 endpoints,
@@ -249,6 +256,7 @@ What was not run or not checked
 - The top is built on run r6 of the lane. The lane's ECO did not route, so
   its views did not change.
 - No repair ran after detailed routing, and no ECO on the routed top.
-- The sign-off command ran once on the routed top, before the pending list,
-  the allowed items and the crossing entries were brought up to date. Only
-  structure and crossings ran again, on their own.
+- The sign-off command ran whole once on the routed top, before the pending
+  list, the allowed items and the crossing entries were brought up to date.
+  The second run left out drc, so no whole run on the current settings
+  exists.

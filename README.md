@@ -184,8 +184,10 @@ Open, each with its row in signoff/pending where the sign-off command judges it:
   unproved, with the low bits of the correlator's `count[1]` left without a
   partner. The gate-level bench on the same netlist passes.
 - The top's first whole sign-off run ended in FAIL, much of it on pending
-  rows that no longer covered a failure. We removed or reworded them and
-  have not run the command again.
+  rows that no longer covered a failure. We removed or reworded them, and a
+  second run of every check but drc then passed 23 checks and left only the
+  pending rows open (runs/top_route.rst). No whole run on the current
+  settings exists.
 - The top is built on the lane's run r6 views, and `make signoff` has not
   been run whole. From the stage times in runs/ we estimate about eight
   hours for both levels to GDS and both sign-off runs.
