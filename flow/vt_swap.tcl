@@ -19,6 +19,14 @@ foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }
 
+# CONSTRAINTS AGAIN
+# The SDC that the flow wrote carries port budgets from the clock arrivals
+# estimated at the tree. Sign-off takes them from the extracted tree, which on
+# run r7 made sample-input hold 11 ps worse, so the level's own SDC is read
+# again once the parasitics are in.
+set ::clock_tree_built 1
+source $::env(VT_SWAP_SDC)
+
 proc worst_slack { side corner } {
   set path [lindex [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1 -sort_by_slack] 0]
   return [expr { [get_property $path slack] * 1.0 }]

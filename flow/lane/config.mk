@@ -99,5 +99,6 @@ export POST_GLOBAL_ROUTE_TCL = $(LANE_FLOW_DIR)/global_route_post.tcl
 # SLVT cells that it brings in need their abstract and layout in the merge.
 export PRE_FINAL_REPORT_TCL = $(LANE_FLOW_DIR)/final_vt_swap.tcl
 export LANE_VT_SWAP_TCL = $(LANE_PROJECT)/flow/vt_swap.tcl
+export VT_SWAP_SDC = $(LANE_SDC)
 export ADDITIONAL_GDS = $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_SL_220121a.gds
 export ADDITIONAL_LEFS += $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef

@@ -26,8 +26,13 @@ proc clock_arrival { pin { clock clk } } {
   return $means
 }
 
-# Clock pins of the registers below a net, through buffers and inverters.
+# Clock pins of the registers and clock gates below a net, through buffers and
+# inverters. The AHB tree's test clock mux hangs on the core tree and is no sink.
 proc clock_sinks { net } {
+  set registers {}
+  foreach pin [sta::all_registers -clock_pins] {
+    dict set registers [get_full_name $pin] 1
+  }
   set sinks {}
   set pending [list $net]
   while { [llength $pending] > 0 } {
@@ -44,8 +49,11 @@ proc clock_sinks { net } {
             lappend pending [$output getNet]
           }
         }
-      } elseif { ![[$inst getMaster] isBlock] } {
-        lappend sinks [sta::find_pin [$iterm getName]]
+      } else {
+        set pin [sta::find_pin [$iterm getName]]
+        if { [dict exists $registers [get_full_name $pin]] || [regexp {^ICG} [[$inst getMaster] getName]] } {
+          lappend sinks $pin
+        }
       }
     }
   }
