@@ -32,7 +32,7 @@ $(TOP_LANE_INSERTION): $(TOP_STAMPS)/lane_insertion
 TOP_CTS_FILES = $(addprefix $(TOP_FLOW)/,cts_pre.tcl cts_post.tcl clock_trunk.tcl clock_report.tcl)
 $(eval $(call top_stamp,cts,$(TOP_CTS_FILES) $(TOP_LANE_INSERTION) $(TOP_SDC),/^# CLOCK TREE/$(TOP_COMMA)/^# ROUTING/p))
 $(eval $(call top_stamp,route,$(TOP_FLOW)/global_route_pre.tcl $(TOP_FLOW)/global_route_post.tcl $(TOP_FLOW)/clock_report.tcl,/^# ROUTING/$(TOP_COMMA)/^# FINISH/p))
-$(eval $(call top_stamp,final,$(TOP_ROOT)/flow/vt_swap.tcl $(TOP_FLOW)/final_report_post.tcl $(TOP_FLOW)/clock_report.tcl,/^# FINISH/$(TOP_COMMA)$$$$p))
+$(eval $(call top_stamp,final,$(TOP_ROOT)/flow/vt_swap.tcl $(TOP_FLOW)/clock_trim.tcl $(TOP_FLOW)/final_report_post.tcl $(TOP_FLOW)/clock_report.tcl,/^# FINISH/$(TOP_COMMA)$$$$p))
 $(eval $(call top_stamp,views,$(TOP_FLOW)/views.tcl $(TOP_SDC),1p))
 
 $(TOP_STAMPS)/cts: $(TOP_LANE_INSERTION)

@@ -107,6 +107,7 @@ else
 export GDS_ALLOW_EMPTY = fakeregfile.*
 export ADDITIONAL_GDS = $(TOP_LANE_GDS)
 endif
-export PRE_FINAL_REPORT_TCL = $(TOP_PROJECT)/flow/vt_swap.tcl
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/clock_trim.tcl
+export TOP_VT_SWAP_TCL = $(TOP_PROJECT)/flow/vt_swap.tcl
 export VT_SWAP_SDC = $(TOP_SDC)
 export POST_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final_report_post.tcl
