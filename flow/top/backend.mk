@@ -29,7 +29,7 @@ $(TOP_LANE_INSERTION): $(TOP_STAMPS)/lane_insertion
 # STAGES
 # Each stage hashes its hooks and its section of config.mk; the stage before
 # it is a prerequisite by its database.
-TOP_CTS_FILES = $(addprefix $(TOP_FLOW)/,cts_pre.tcl cts_post.tcl clock_trunk.tcl clock_report.tcl)
+TOP_CTS_FILES = $(addprefix $(TOP_FLOW)/,cts_pre.tcl cts_post.tcl clock_trunk.tcl clock_report.tcl shift_hold.tcl)
 $(eval $(call top_stamp,cts,$(TOP_CTS_FILES) $(TOP_LANE_INSERTION) $(TOP_SDC),/^# CLOCK TREE/$(TOP_COMMA)/^# ROUTING/p))
 $(eval $(call top_stamp,route,$(TOP_FLOW)/global_route_pre.tcl $(TOP_FLOW)/global_route_post.tcl $(TOP_FLOW)/clock_report.tcl,/^# ROUTING/$(TOP_COMMA)/^# FINISH/p))
 $(eval $(call top_stamp,final,$(TOP_ROOT)/flow/vt_swap.tcl $(TOP_FLOW)/clock_trim.tcl $(TOP_FLOW)/final_report_post.tcl $(TOP_FLOW)/clock_report.tcl,/^# FINISH/$(TOP_COMMA)$$$$p))
@@ -46,6 +46,7 @@ top-cts: $(TOP_RESULTS)/4_cts.odb
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_STAMPS)/cts
 	$(TOP_ORFS) clean_cts
 	$(TOP_ORFS) do-cts
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_FLOW)/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold
 
 # ROUTING
 # Global routing repairs against the routed wires and reports the tree and

@@ -14,6 +14,7 @@ export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE = $(TOP_PROJECT)/constraints/mactan_func.sdc
 # ORFS unsets SDC_FILE after the tree; hooks that read the SDC again use this name.
 export TOP_SDC = $(SDC_FILE)
+export TOP_SHIFT_SDC = $(TOP_PROJECT)/constraints/mactan_shift.sdc
 export NUM_CORES = 4
 
 # LANE VIEWS
