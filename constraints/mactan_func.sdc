@@ -65,6 +65,7 @@ set scan_outputs [get_ports {scan_out[*]}]
 set_input_delay {*}$outside 0 $scan_inputs
 set_output_delay {*}$outside 0 $scan_outputs
 # The chains carry no functional data while scan_en is 0; the shift mode times these ports against scan_clk.
-set_false_path -from $scan_inputs
+# Chain 8 starts on the bus tree, so its input keeps the core-to-bus bound of the crossings above.
+set_false_path -from $scan_inputs -to [get_clocks clk]
 # The chains carry no functional data while scan_en is 0; the shift mode times these ports against scan_clk.
 set_false_path -to $scan_outputs
