@@ -126,6 +126,72 @@ for { set round 1 } { $round <= 8 && [worst_slack min fast] < 0 } { incr round }
     $setup [worst_slack min fast]]
 }
 
+# SLEW
+# Drivers of nets that break the slew limit take their SLVT twin, which
+# drives harder from the same footprint. Clock and register cells stay.
+proc slew_drivers { } {
+  with_output_to_variable text { report_check_types -max_slew -violators }
+  set drivers {}
+  foreach line [split $text "\n"] {
+    if { ![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name] } {
+      continue
+    }
+    set pin [sta::find_pin [string map {\\ ""} $name]]
+    if { $pin eq "NULL" } {
+      utl::warn FLW 971 "Slew round: no pin named $name."
+      continue
+    }
+    if { [$pin is_top_level_port] } {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    if { $net eq "NULL" || [$net getSigType] eq "CLOCK" } {
+      continue
+    }
+    foreach candidate [$net getITerms] {
+      if { [$candidate isOutputSignal] } {
+        dict set drivers [[$candidate getInst] getName] [$candidate getInst]
+      }
+    }
+  }
+  return [dict values $drivers]
+}
+
+proc slew_count { } {
+  return [sta::max_slew_violation_count]
+}
+
+set hold_floor [expr { min(0.0, [worst_slack min fast]) }]
+set setup_floor [expr { min(0.0, [worst_slack max slow]) }]
+for { set round 1 } { $round <= 3 && [slew_count] > 0 } { incr round } {
+  set cells {}
+  foreach inst [slew_drivers] {
+    set master [[$inst getMaster] getName]
+    if { [dict exists $touched [$inst getName]] || [regexp {^(SDF|DFF|DLL|ICG)} $master] } {
+      continue
+    }
+    if { [regsub {_ASAP7_75t_(L|R)$} $master "_ASAP7_75t_SL" twin] && [[ord::get_db] findMaster $twin] ne "NULL" } {
+      dict set cells [$inst getName] [list $master $twin]
+    }
+  }
+  if { [dict size $cells] == 0 } {
+    break
+  }
+  set before [slew_count]
+  swap_cells $cells forward
+  set setup [worst_slack max slow]
+  set hold [worst_slack min fast]
+  if { [slew_count] >= $before || $setup < $setup_floor || $hold < $hold_floor } {
+    swap_cells $cells back
+    puts $report [format "slew round %d: %d cells undone, slew misses %d, setup %.1f ps, hold %.1f ps" $round \
+      [dict size $cells] $before $setup $hold]
+    break
+  }
+  set touched [dict merge $touched $cells]
+  puts $report [format "slew round %d: %d drivers to SLVT, slew misses %d to %d" $round [dict size $cells] $before [slew_count]]
+}
+
 puts $report [format "end: setup %.1f ps at SS, hold %.1f ps at FF, %d cells swapped" \
   [worst_slack max slow] [worst_slack min fast] [dict size $touched]]
 dict for {name masters} $touched {
