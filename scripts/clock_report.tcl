@@ -196,6 +196,12 @@ foreach clock [all_clocks] {
   # STA counts a macro pin with setup checks among the registers' clock pins; macros go by their Liberty clock pins.
   set registers {}
   foreach pin [all_registers -clock $clock -clock_pins] {
+    # all_registers follows the netlist past case analysis. In the top's func
+    # mode the AHB clock mux's test input hangs on the clk tree, so clk would
+    # claim the hclk registers too.
+    if { $clock_name ni [lmap reaching [get_property $pin clocks] { get_name $reaching }] } {
+      continue
+    }
     set iterm [sta::sta_to_db_pin $pin]
     if { [[[$iterm getInst] getMaster] isBlock] } {
       continue
