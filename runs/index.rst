@@ -389,3 +389,43 @@ tree. A dash means the stage was not reached or the figure does not apply.
      - 340,471 um of wire, 15,202 hold buffers at the tree
      - top_t2.rst
 
+   * - Top t2, detailed routing
+     - af6b2cd
+     - detailed routing, fill (five passes, 42.7 min)
+     - 
+     - 
+     - 
+     - 
+     - 0 routing violations
+     - 273,144 um of wire
+     - top_t2.rst
+   * - Top t2, finishing with the Vt swap alone
+     - af6b2cd
+     - GDS (first finishing run, replaced)
+     - +11.0
+     - 0
+     - -17.9 ps (FF)
+     - 
+     - 
+     - 190 cells to SLVT, 10,199 to RVT
+     - top_t2.rst
+   * - Top t2, finishing with the clock trim (flow 9a29b14)
+     - af6b2cd
+     - GDS and hand-off views
+     - +11.0
+     - 0
+     - +0.3 ps (FF)
+     - 
+     - 
+     - 40,352 cells, 197 SLVT
+     - top_t2.rst
+   * - Top t2, sign-off run, both modes
+     - af6b2cd
+     - signoff run (see the record for the verdict)
+     - 
+     - 
+     - -168 ps shift (SS), func met
+     - 
+     - see the record
+     - 
+     - top_t2.rst

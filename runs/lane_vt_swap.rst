@@ -72,11 +72,26 @@ equivalence, the rtl check, gate-level simulation, mutants and coverage
 pass.
 
 The hold miss at FF on ``in_data[396]`` did not show in the swap's own
-timing, which read 0.0 ps as the worst hold at FF from the flow's
-constraints and our extraction, so no hold round ran. We have not found
-which difference between the two sessions hides it. The ``scan_en`` tree is
-RVT already, so a swap cannot slow it, and the shift-mode hold miss stays.
-The clock slew and port buffer items are those of run r6.
+timing, which read 0.0 ps as the worst hold at FF, so no hold round ran.
+The cause is the SDC that the flow writes at each stage: its input delays
+are numbers, fixed when the tree step read our SDC with estimated clock
+wires. Sign-off computes the budgets from the extracted tree. A probe on
+the r7 database with the same parasitics read 0.0 ps with the written SDC
+and -8.3 ps on ``u_samples/input_data[396]`` with ours. The swap now reads
+the lane's own SDC once the parasitics are in (commit 3b78193). On the same
+database it took the same 1,186 cells and now reports the miss:
+
+::
+
+    start: setup -31.6 ps at SS, hold -8.3 ps at FF
+    end: setup 0.6 ps at SS, hold -8.3 ps at FF, 1186 cells swapped
+
+No hold round can mend it. The input registers are clocked about 30 ps
+after the lane's mean arrival, and the path holds only the input buffer,
+which is RVT already, and the capture register, which the swap leaves
+alone. The ``scan_en`` tree is RVT already too, so a swap cannot slow it,
+and the shift-mode hold miss stays. The clock slew and port buffer items
+are those of run r6.
 
 Results
 -------

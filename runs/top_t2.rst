@@ -4,9 +4,12 @@ Top run t2 on the lane's run r7 views
 Run t2 rebuilds the top from synthesis on the views of lane run r7
 (runs/lane_vt_swap.rst), with the fixes for the faults that run t1 and its
 sign-off run found (runs/top_route.rst). The RTL is that of commit af6b2cd
-and the flow that of commit 075d635 with the placement fix below. The run
-reached global routing with setup met. Detailed routing, the Vt swap and
-sign-off have not run on it.
+and the flow that of commit 075d635 with the placement fix below, up to
+detailed routing. The finishing stage is that of commit 9a29b14, which adds
+the clock trim described below. The lane views are those of the lane's
+finishing stage at commit 3b78193, whose database is the same as run r7's
+(the Vt swap now reads the lane's own SDC after extraction and took the
+same 1,186 cells).
 
 Causes and fixes
 ----------------
@@ -177,13 +180,168 @@ violation was found.
      - 3.3 ps
      - 5.7 ps
 
-What did not run
+Detailed routing
 ----------------
 
-Detailed routing was started on eight threads. Its first pass ended after
-20 minutes with 5,976 violations (run t1: 6,440), and we stopped it in its
-second pass, so no routed t2 database exists. The Vt swap on the routed top,
-the hand-off views, sign-off, flat timing and the routed-netlist simulations
-have not run on the t2 top. Every figure of the routed top in the README is
-still run t1's.
+Detailed routing ran alone on eight threads from the global-route database
+above. It took five passes and 42.7 minutes, with 12.9 GB at its peak, and
+ended clean.
 
+::
+
+    [INFO DRT-0199]   Number of violations = 5976.
+    [INFO DRT-0199]   Number of violations = 940.
+    [INFO DRT-0199]   Number of violations = 425.
+    [INFO DRT-0199]   Number of violations = 22.
+    [INFO DRT-0199]   Number of violations = 0.
+    Total wire length = 273144 um.
+
+Clock trim
+----------
+
+The first finishing run, with the Vt swap alone, read the extracted tree
+quite differently from the global-route estimate. The lane pins arrived
+about 250 ps earlier at SS than estimated (650 against 897 ps) and were
+21.2 ps apart, with lanes 4 and 5 about 20 ps behind the others, since
+both hang on the same quarter of the binary tree. The west-end registers
+came out 43 ps (SS) and 27 ps (FF) ahead of the lane pins plus the lanes'
+own insertion, where global routing had them 17 ps behind. The sample
+inputs count their budget from the top registers' mean arrival, so they
+launched early into late lanes, and the swap ended with hold at -17.9 ps
+at FF on lane 4's ``in_data[140]``. The Vt swap cannot mend that path,
+since its buffers were RVT already.
+
+The finishing stage now trims the tree by Vt before the swap
+(flow/top/clock_trim.tcl). With the extracted parasitics and the top's own
+SDC loaded, it gives the binary tree's buffers the flavors that bring the
+lane pins closest together, then gives each delay line's buffers, and the
+west line's route buffers, the flavors that bring its registers closest to
+the lane pins' mean arrival plus the lanes' insertion, judged at both
+corners. A Vt twin keeps its footprint and pins, so no wire changes, and
+the swap runs after it as before.
+
+::
+
+    [INFO FLW-0970] Clock trim lane pin spread: 21.2 ps to 8.4 ps in 5 changes.
+    [INFO FLW-0970] Clock trim clock_delay_lane0 error: 20.5 ps to 14.2 ps in 3 changes.
+    [INFO FLW-0970] Clock trim clock_delay_west error: 33.9 ps to 7.5 ps in 5 changes.
+    end: setup 11.0 ps at SS, hold 0.3 ps at FF, 190 cells swapped
+    == slack, extracted
+    slow  setup     11.0 ps at u_correlator/g_sum[5].delta[4]$_DFF_P_/D
+    fast  hold       0.3 ps at g_lane[4].u_lane/in_data[140]
+
+The line errors left at FF (up to -14.8 ps on lanes 0 and 1) are where RVT
+adds more delay at SS than at FF, so one flavor cannot meet both corners.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Routed top, flow's extracted timing
+     - Vt swap alone
+     - Clock trim, then the swap
+   * - Setup at SS
+     - +11.0 ps
+     - +11.0 ps
+   * - Hold at FF
+     - -17.9 ps
+     - +0.3 ps
+   * - Lane clock pin spread, SS and FF
+     - 21.2 and 18.3 ps
+     - 6.0 and 8.3 ps
+   * - West-end registers against the lanes' registers, SS and FF
+     - -43.0 and -26.7 ps
+     - +4.5 and -7.5 ps
+   * - Cells swapped by the Vt swap
+     - 190 to SLVT, 10,199 to RVT
+     - 190 to SLVT
+   * - Finishing stage
+     - 9 minutes
+     - 22 minutes (the trim 13)
+
+The slew miss of global routing grew with the extracted wires: the D pin of
+lane 7's second reset register sees 348.6 ps against 320 ps, driven by an
+RVT BUFx3 about 200 um away. The swap had no slew round then, so it stays in
+run t2. The swap now has one (commit 4f52fba), which gives the drivers of
+nets over the slew limit their SLVT twins. A probe of that round on the
+t2 database, with its parasitics and our SDC, took this one driver to SLVT
+and left no slew miss.
+
+Sign-off
+--------
+
+We ran the whole command on run t2 (``signoff run signoff/mactan.toml -j 8
+--record``) with the pending list of the previous revision. Every
+functional-mode timing item passed at SS, TT and FF. The misses are in
+shift mode and one slew pin:
+
+::
+
+    OPEN  slack        33 of 39 items passed
+          fail removal/shift/SS: -0.16774 ns (at least 0), rst_n to u_reset_control/u_synchronizer/u_second/SETN
+          fail hold/shift/SS: -0.12691 ns (at least 0), scan_in[8] to u_ahb_slave/hrdata[23]$_SDFFE_PN0P_/SI; 118 of 8850 endpoints miss
+          fail hold/shift/FF: -0.093512 ns (at least 0), haddr[6] to u_ahb_slave/bridge_addr[6]$_DFFE_PP_/D; 234 of 8850 endpoints miss
+    OPEN  electrical   11 of 13 items passed
+          fail slew/func/SS: 1 pins over; worst u_reset_control/g_branch[7].u_second/rst_n_out$_DFF_P_/D 0.3486 ns (at most 0.32)
+    FAIL  constrained  18 of 19 items passed
+          fail crossings/func: clk to hclk: no bound on the paths to u_ahb_slave/hrdata[23]$_SDFFE_PN0P_/SI
+    FAIL  crossings    9 of 10 items passed
+          fail pending/*: nothing fails under the pending row mactan:crossings: remove the row
+
+The crossings, clocks and rtl checks failed only on their pending rows,
+which no longer covered a failure: the synchronizer first stages are off
+chain 8, the AHB tree carries the core tree's ``scan_clk`` within the port
+skew limit, and every correlator sum now has its own register name (71 of
+14,458 compare points rest on 20,000 random cycles, as the check allows).
+We removed the three rows.
+
+- Shift-mode hold. The tester's inputs count from ``scan_clk``'s mean
+  arrival, 1.1 ns down the core tree, and the 5% derates on that tree give
+  about 110 ps between an early launch reference and a late capture, with
+  no common path credit for an input delay. The functional constraints
+  never ask the flow for these buffers. Repairing hold with the shift
+  constraints inside the tree step's own session crashed OpenSTA
+  (``ORD-2018`` in ``enqueueRefPinInputDelays``, after ``delete_clock``), so
+  the tree stage now runs a session of its own after the tree
+  (flow/top/shift_hold.tcl). At run t3's tree it took shift hold from
+  -184.3 to +10.0 ps with 3,199 buffers, and left the functional slack as
+  it was.
+- Constrained. Chain 8 now starts on a bus-tree register, and the func SDC's
+  false path from ``scan_in`` took away the core-to-bus bound of that one
+  crossing. The false path now ends at the core clock. A run of the
+  constrained and exceptions checks on the t2 database with the new SDC
+  passed both (19 of 19 and 3 of 3).
+- Slew. See the clock trim above. The Vt swap's slew round came after the
+  run.
+
+Flat timing
+-----------
+
+``make flat-timing`` read the top's and the lane's final netlists and
+parasitics. The SS func session ran with the func SDC of commit 9a29b14,
+before the scan-input change, so it counts chain 8's first scan input among
+nine unconstrained endpoints. The FF func session ran with the new SDC and
+found none.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner and mode
+     - Setup WNS (ps)
+     - Hold WNS, TNS (ps)
+     - Top to lane, setup and hold
+     - Lane to top, setup and hold
+   * - SS func
+     - +0.9
+     - +3.2, 0
+     - +83.2, +48.5
+     - +222.3, +79.9
+   * - SS shift
+     - +4,576.4
+     - -168.1, -9,043.1
+     - +7,414.9, -7.0
+     - +5,503.8, +79.9
+   * - FF func
+     - +162.0
+     - -9.6, -3,296.9
+     - +292.9, -9.6
+     - +425.0, +37.7

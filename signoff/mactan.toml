@@ -2,10 +2,14 @@ include = "signoff/mactan.limits.toml"
 design = "designs/mactan.json"
 patience = 6
 
+# A second build of the top is judged with -D top_build=FOLDER.
+[vars]
+top_build = "build/top"
+
 [files]
-synth = "build/top/results/asap7/mactan/base/1_2_yosys.v"
-odb = "build/top/results/asap7/mactan/base/6_final.odb"
-gds = "build/top/results/asap7/mactan/base/6_final.gds"
+synth = "$top_build/results/asap7/mactan/base/1_2_yosys.v"
+odb = "$top_build/results/asap7/mactan/base/6_final.odb"
+gds = "$top_build/results/asap7/mactan/base/6_final.gds"
 
 # MODES
 [[mode]]
@@ -40,9 +44,9 @@ model = ["tb/models/fakeregfile_64x64.sv"]
 
 [[macro]]
 name = "mactan_lane"
-lef = "build/top/lane_views/mactan_lane.lef"
-gds = "build/top/lane_views/mactan_lane.gds"
-lib = { slow = "build/top/lane_views/mactan_lane_SS.lib", typical = "build/top/lane_views/mactan_lane_TT.lib", fast = "build/top/lane_views/mactan_lane_FF.lib" }
+lef = "$top_build/lane_views/mactan_lane.lef"
+gds = "$top_build/lane_views/mactan_lane.gds"
+lib = { slow = "$top_build/lane_views/mactan_lane_SS.lib", typical = "$top_build/lane_views/mactan_lane_TT.lib", fast = "$top_build/lane_views/mactan_lane_FF.lib" }
 
 # STRUCTURE
 [[allow]]
