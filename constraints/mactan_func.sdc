@@ -65,7 +65,9 @@ set scan_outputs [get_ports {scan_out[*]}]
 set_input_delay {*}$outside 0 $scan_inputs
 set_output_delay {*}$outside 0 $scan_outputs
 # The chains carry no functional data while scan_en is 0; the shift mode times these ports against scan_clk.
-# Chain 8 starts on the bus tree, so its input keeps the core-to-bus bound of the crossings above.
 set_false_path -from $scan_inputs -to [get_clocks clk]
+# Chain 8 starts on the bus tree, so its input is a core-to-bus crossing that must keep a bound. The shift
+# mode's hold buffers make it longer than one core cycle, and one bus cycle bounds it while it carries no data.
+set_max_delay 4000 -ignore_clock_latency -from $scan_inputs -to [get_clocks hclk]
 # The chains carry no functional data while scan_en is 0; the shift mode times these ports against scan_clk.
 set_false_path -to $scan_outputs

@@ -345,3 +345,16 @@ found none.
      - -9.6, -3,296.9
      - +292.9, -9.6
      - +425.0, +37.7
+   * - FF shift
+     - +4,754.7
+     - -108.0, -15,404.3
+     - +7,663.6, -37.2
+     - +6,417.3, +37.7
+
+Each session took 20 to 26 minutes and at most 16 GB. The hold misses in
+shift mode are those of the tester's inputs above. In func mode at FF the
+flat run finds lane 4's sample inputs 9.6 ps short, where the top's
+sign-off through the lane's FF view found them met and the flow's own
+timing read +0.3 ps. The gap between the lane's view and its netlist in
+place is 10 ps, against 37 ps on run t1. We have not traced it, and the
+top keeps no hold margin on the lane inputs for it yet.

@@ -1,0 +1,72 @@
+Top run t3: shift-mode hold repair
+==================================
+
+Run t3 takes run t2's placed top (runs/top_t2.rst) through the tree,
+routing and finishing again with the fixes for run t2's sign-off misses.
+It builds in a folder of its own beside run t2's, on the same lane views,
+with the flow of commit 7e0de47 from the tree on: the shift-mode hold
+repair after the tree (flow/top/shift_hold.tcl), the func SDC whose
+scan-input false path ends at the core clock, and the Vt swap's slew round.
+The placement is run t2's, made with the func SDC before that change, which
+differs only on chain 8's scan input.
+
+Shift-mode hold after the tree
+------------------------------
+
+The tree step is unchanged and gave run t2's figures again (setup +20.9 ps,
+hold +9.8 ps at FF with 15,202 hold buffers). The new session then reads
+its database with the shift constraints alone:
+
+::
+
+    == slack, shift mode, before hold repair
+    slow  hold    -184.3 ps at u_reset_control/u_synchronizer/u_second/SETN
+    fast  hold    -132.1 ps at u_reset_control/u_synchronizer/u_first/RESETN
+    [INFO RSZ-0046] Found 2517 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 3199 hold buffers.
+    == slack, shift mode, after hold repair
+    slow  hold      30.6 ps at u_correlator/count[30][15]$_SDFFCE_PN0P_/SI
+    fast  hold      10.0 ps at g_lane[3].u_lane/in_data[85]
+
+With placement wires the session sees 2,517 failing endpoints, where
+run t2's sign-off saw 118 to 234 with extracted ones, so many of the 3,199
+buffers cover the estimate's pessimism.
+
+Routing and finishing
+---------------------
+
+Global routing needed 28 extra iterations, as in run t2, and ended with no
+overflow, setup +3.0 ps at SS and hold +10.0 ps at FF. Detailed routing took
+seven passes and 44.5 minutes on eight threads (13.2 GB) and ended clean
+with 275,750 um of wire. The clock trim brought the lane pins from 21.5 to
+8.6 ps apart and the west-end registers from 33.9 to 7.5 ps of error, and
+the Vt swap then took 166 cells to SLVT for setup and one slew driver:
+
+::
+
+    start: setup -41.5 ps at SS, hold 7.1 ps at FF
+    setup round 1: 166 cells to SLVT, setup 2.4 ps, hold 7.1 ps
+    slew round 1: 1 drivers to SLVT, slew misses 1 to 0
+    end: setup 2.4 ps at SS, hold 7.1 ps at FF, 167 cells swapped
+
+.. list-table::
+   :header-rows: 1
+
+   * - Routed top, flow's extracted timing
+     - Run t2
+     - Run t3
+   * - Setup at SS
+     - +11.0 ps
+     - +2.4 ps
+   * - Hold at FF, func
+     - +0.3 ps
+     - +7.1 ps
+   * - Slew misses
+     - 1
+     - 0
+   * - Timing repair buffers
+     - 23,320
+     - 26,520
+   * - Lane clock pin spread at SS, after the trim
+     - 6.0 ps
+     - 5.8 ps
