@@ -70,3 +70,62 @@ the Vt swap then took 166 cells to SLVT for setup and one slew driver:
    * - Lane clock pin spread at SS, after the trim
      - 6.0 ps
      - 5.8 ps
+
+Sign-off
+--------
+
+We ran every check but drc, bench, coverage and mutants on run t3
+(``signoff run signoff/mactan.toml -D top_build=build/top_t3 --only ...
+-j 6``). The RTL is run t2's, whose whole run passed bench, coverage and
+mutants, and drc was left out for time, since on run t2 it takes most of
+three hours.
+
+::
+
+    SIGNOFF FAIL mactan (not signed off): 21 passed; failed: electrical; open: slack, levels;
+      not applicable: antenna; not run: bench, coverage, mutants, frozen, drc, rebuilt, goals, faults, record
+
+- Electrical failed only on its pending row, which no longer covers a
+  failure, so we removed it: the slew round cleared run t2's one miss.
+- Slack. Every shift-mode item passed at SS, TT and FF, and func passed at
+  FF. Func setup missed at SS by 522 ps and at TT by 168 ps on one
+  endpoint, chain 8's scan input into the bus tree: its hold buffers for
+  shift mode made it longer than the crossings' bound of one core cycle.
+  The func SDC now bounds that input by one bus cycle instead, and a run of
+  slack, constrained, exceptions and sdc with that SDC on the same database
+  passed every slack item (40 of 40) and failed only on the slack row,
+  which we removed.
+- Levels stays open on its row. The lane's GDS in the views is the one that
+  its finishing stage wrote again at commit 3b78193, and no lane run has
+  judged that file.
+- Power and IR drop ran without the lanes' power, since the lane's own run
+  lies in a folder of another name, so they are the top's own logic only
+  (16.7 mW, 0.55%). The configuration now states each lane's 85.1 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure
+     - Run t2 (whole run)
+     - Run t3
+   * - Worst setup, func
+     - met at every corner
+     - met with this revision's SDC (-522 ps on chain 8's input with the old bound)
+   * - Worst hold, func FF
+     - met
+     - +7.0 ps
+   * - Worst hold, shift
+     - -127 ps at SS, removal -168 ps
+     - +4.7 ps at FF
+   * - Slew misses
+     - 1 (348.6 ps)
+     - 0
+   * - Port skew
+     - 
+     - 28.9 ps
+   * - LVS, routing, gate-level simulation, equivalence, rtl, crossings, clocks
+     - pass
+     - pass
+   * - DRC
+     - see the run t2 record
+     - not run

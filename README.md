@@ -67,14 +67,12 @@ the flows of both levels to GDS and hand-off views, the sign-off targets, and
 the project's own target scripts and simulations. The routed lane is run r7:
 run r6 (RTL of commit 399ec09, flow of commit 5768edb, runs/lane_route.rst)
 with the Vt swap of the finishing stage, and a whole sign-off run on it
-(runs/lane_vt_swap.rst). The lane's finishing stage at commit 3b78193 gave
-the same database. The routed top is run t2 (RTL of commit af6b2cd, flow of
-commit 075d635 to detailed routing and of commit 9a29b14 for finishing, on
-the r7 lane views, runs/top_t2.rst), with a whole sign-off run, flat timing,
-the routed-netlist simulations and our target scripts. Later commits change
-the top's tree stage, its functional SDC and the Vt swap for run t2's
-sign-off misses, and have not yet been taken to a routed top. Earlier
-figures name their run.
+(runs/lane_vt_swap.rst). The routed top is run t3 (RTL of commit af6b2cd,
+placement of run t2, flow of commit 7e0de47 from the tree on, SDC of commit
+0a41feb, runs/top_t3.rst) on the r7 lane views, with a sign-off run of every
+check but drc, flat timing, the routed-netlist simulations and our target
+scripts. The last whole sign-off run of the top, drc included, is that of
+run t2 (runs/top_t2.rst). Earlier figures name their run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -86,24 +84,24 @@ figures name their run.
 | Mutants | 26 of 30, 14 of 20 in control logic | top 26 of 30 and 20 of 20, lane 29 of 30 and 17 of 20 (CI run of 4b37224) | runs/mutants.rst |
 | Coverage | 90% of lines and branches | top 98.1% and 96.8%, lane 99.0% and 96.8% (clean-checkout CI run of 57f6488) | runs/mutants.rst |
 | Lane cells | 26,000 planned (52,000 in the limits) | 160,521 at three sections | runs/lane_pipeline.rst |
-| Top cells, own logic | 14,000 planned (28,000 in the limits) | 18,114 at synthesis (correlator 16,196); 40,352 on the routed top, 23,320 of them timing repair buffers (run t2) | runs/top_t2.rst |
+| Top cells, own logic | 14,000 planned (28,000 in the limits) | 18,114 at synthesis (correlator 16,196); 43,552 on the routed top, 26,520 of them timing repair buffers (run t3) | runs/top_t3.rst |
 | SRAMs | 80 | 64 (8 a lane at three sections) | runs/lane_synthesis.rst |
 | Lane outline | twice as tall as wide, 52% routed | 164.2 x 324.0 um, 45.7% routed without taps, outside our 49 to 55% band (run r6) | runs/lane_route.rst |
-| Top outline, channels | about 4.5 to 1, channels at most 12 um | 1467.5 x 343.2 um, 4.28 to 1, channels 11.2 um; on the routed top 161 cells stand in the channels, 138 of them the tie cells of lane 7's response-chain inputs, which fails our check (run t2) | runs/top_t2.rst |
+| Top outline, channels | about 4.5 to 1, channels at most 12 um | 1467.5 x 343.2 um, 4.28 to 1, channels 11.2 um; on the routed top 161 cells stand in the channels, 138 of them the tie cells of lane 7's response-chain inputs, which fails our check (runs t2 and t3) | runs/top_t2.rst |
 | Lane after clock tree and repair at SS | 979 ps (timed at 978.8) | WNS -39.1 ps, TNS -0.83 ns, hold +9.8 ps (run r6) | runs/lane_route.rst |
 | Lane after global route at SS | 979 ps (timed at 978.8) | WNS -55.6 ps, TNS -3.18 ns, hold +9.7 ps, no overflow, no slew miss (run r6) | runs/lane_route.rst |
 | Lane detailed routing | no violations | 0 after six passes, 93 min on eight threads, 47.8 GB peak (run r6) | runs/lane_route.rst |
 | Routed lane at sign-off | 979 ps, both modes, every corner | setup met at every corner after the Vt swap (run r6: -31.6 ps at SS); hold -8.8 ps at FF and -4.1 ps at TT on 9 sample inputs, -42.6 ps on scan_en in shift mode (signoff run of run r7) | runs/lane_vt_swap.rst |
 | Lane clock tree | skew and insertion reported | SS 411 ps mean insertion, 70 ps skew; FF 257 ps, 52 ps (scripts/clock_report.tcl on the routed lane with its SPEF, run r6); 27 clock pins over the 60 ps slew limit at TT | runs/lane_route.rst |
 | Lane IR drop, DRC, LVS | sign-off | IR drop 1.22% (VDD) and 1.13% (VSS) with supplies at the M6 pins, 85 mW; DRC and LVS pass (signoff run of run r6, with the notes in the record) | runs/lane_route.rst |
-| Top after global route on the routed lane's views at SS | 979 ps (timed at 978.8) | WNS +0.6 ps, hold +10.0 ps at FF, no overflow, lane clock pins 5.7 ps apart (run t2) | runs/top_t2.rst |
-| Top detailed routing | no violations | 0 after five passes, 42.7 min on eight threads, 12.9 GB peak (run t2) | runs/top_t2.rst |
-| Routed top at sign-off | 979 ps, both modes, every corner | func met at every corner (flow's extracted timing: setup +11.0 ps at SS, hold +0.3 ps at FF); in shift mode removal -168 ps on `rst_n` into the reset synchronizer and hold -127 ps at SS from `scan_in[8]` and the bus inputs; one slew miss of 348.6 ps (signoff run of run t2) | runs/top_t2.rst |
-| Top clock tree | skew and insertion reported | clk registers 1,072.7 ps mean insertion and 17.8 ps skew at SS (714.7 and 20.4 ps at FF), lane clock pins 658.8 ps with 6.2 ps spread, hclk 119.2 ps and 13.5 ps (scripts/clock_report.tcl of commit 7e0de47 on run t2) | runs/top_t2.rst |
+| Top after global route on the routed lane's views at SS | 979 ps (timed at 978.8) | WNS +3.0 ps, hold +10.0 ps at FF, no overflow (run t3) | runs/top_t3.rst |
+| Top detailed routing | no violations | 0 after seven passes, 44.5 min on eight threads, 13.2 GB peak (run t3) | runs/top_t3.rst |
+| Routed top at sign-off | 979 ps, both modes, every corner | every setup, hold and removal item met in both modes at SS, TT and FF, worst hold +4.7 ps (shift, FF), no slew miss (signoff run of run t3 with the SDC of commit 0a41feb; drc not run) | runs/top_t3.rst |
+| Top clock tree | skew and insertion reported | clk registers 1,075.9 ps mean insertion and 16.8 ps skew at SS (717.4 and 20.2 ps at FF), lane clock pins 661.9 ps with 6.0 ps spread, hclk 119.0 ps and 13.4 ps (scripts/clock_report.tcl on run t3) | runs/top_t3.rst |
 | Top IR drop, DRC, LVS | sign-off | IR drop 1.07% (VDD) and 1.04% (VSS) with supplies at the M7 pins, 696.4 mW with the eight lanes at TT; DRC passes on 1,029 of 5,145 windows (343,105 markers in 17 rules that stock blocks break too, not judged); LVS passes by pin tracing, since the kit has no LVS deck (signoff run of run t1) | runs/top_route.rst |
 | Flat timing, both levels | every corner and mode | at SS in func setup -65.5 ps (TNS -9.42 ns with the lanes' own misses) and hold -0.1 ps; at FF in func hold -44.2 ps on lane inputs (TNS -53.6 ns), 37 ps worse than through the lane's view; in shift mode hold -1,136 ps at SS (make flat-timing on runs t1 and r6) | runs/top_route.rst |
-| SLVT share | at most 15% (base) | 0.7% on the routed lane (1,186 of 171,339 cells, run r7), 0.5% on the routed top (197 of 40,352 cells, run t2), 0.7% on the chip (9,685 of 1,411,064 cells) | runs/top_t2.rst |
-| Scan shift, reset X check | every chain, no control output unknown | pass on the routed netlists: lane 8 chains of 1,642 flops (run r6), top 8 chains of 13,136 through the lanes and chain 8 of 1,995 with one lockup latch (run t2) | runs/top_t2.rst |
+| SLVT share | at most 15% (base) | 0.7% on the routed lane (1,186 of 171,339 cells, run r7), 0.4% on the routed top (174 of 43,552 cells, run t3), 0.7% on the chip (9,662 of 1,414,264 cells) | runs/top_t3.rst |
+| Scan shift, reset X check | every chain, no control output unknown | pass on the routed netlists: lane 8 chains of 1,642 flops (run r6), top 8 chains of 13,136 through the lanes and chain 8 of 1,995 with one lockup latch (runs t2 and t3) | runs/top_t3.rst |
 
 Closed in this revision:
 
@@ -131,13 +129,15 @@ Closed in this revision:
   ends SIGNOFF OPEN with 23 checks passing and size, slack, clocks and
   electrical on their pending rows (runs/lane_vt_swap.rst).
 - The top routed without violations on the lane's run r7 views, with fill,
-  GDS and hand-off views (run t2), after a clock trim by Vt on the
+  GDS and hand-off views (runs t2 and t3), after a clock trim by Vt on the
   extracted tree that brings the lane pins within 6 ps and the top's
-  registers within 15 ps of the lanes' registers. Its whole sign-off run
-  passes every functional-mode timing check at every corner, the
-  crossings, clocks, rtl and constrained checks that run t1 failed (the
-  last with this revision's SDC), and LVS, IR drop, routing, gate-level
-  simulation and equivalence (runs/top_t2.rst).
+  registers within 15 ps of the lanes' registers. Run t2's whole sign-off
+  run passed every functional-mode timing item, LVS, IR drop, routing,
+  gate-level simulation and equivalence, and the crossings, clocks and rtl
+  items that run t1 failed. Run t3 adds shift-mode hold repair after the
+  tree and the Vt swap's slew round, and its sign-off run, drc left out,
+  meets every setup, hold and removal item in both modes at every corner,
+  with no slew miss (runs/top_t2.rst, runs/top_t3.rst).
 - Flat timing of the whole design at both corners and modes, from the top's
   and the lane's final netlists and parasitics.
 - Scan shift and four-state reset simulations of both levels on the routed
@@ -148,14 +148,11 @@ Closed in this revision:
 
 Open, each with its row in signoff/pending where the sign-off command judges it:
 
-- Run t2 misses hold in shift mode: removal by 168 ps on `rst_n` into the
-  reset synchronizer and hold by up to 127 ps from `scan_in[8]` and the bus
-  inputs, since the tester's inputs count from `scan_clk`'s mean arrival
-  1.1 ns down the core tree and the flow repaired hold in func only. The
-  tree stage now repairs hold in shift in a session of its own, which met
-  shift hold at the tree of run t3 (+10.0 ps), but no routed top has it yet.
-- One pin of run t2 misses the slew limit (348.6 ps on lane 7's reset hop).
-  The Vt swap's new slew round cleared it in a probe on that database.
+- The routed top of run t3 has not been through drc; its last drc run is
+  run t2's. Its sign-off run reused run t2's placement, which was made with
+  the func SDC from before the scan-input change, and left out the RTL
+  checks that run t2's whole run passed on the same RTL.
+- The top cannot pass the levels check while the lane is not signed off.
 - On the routed top 138 tie cells of lane 7's response-chain inputs and 23
   buffers stand in the channels, which our floorplan check fails. The move
   that clears cells from over the lanes sends them to the channel west of
