@@ -358,3 +358,14 @@ sign-off through the lane's FF view found them met and the flow's own
 timing read +0.3 ps. The gap between the lane's view and its netlist in
 place is 10 ps, against 37 ps on run t1. We have not traced it, and the
 top keeps no hold margin on the lane inputs for it yet.
+
+The whole run took 148 minutes on eight jobs, and the DRC deck ran for
+nearly all of it. It passed on 1,029 of the die's 5,145 windows (338,237 markers lie
+in 17 rules that stock blocks break too, and are not judged). LVS passed by
+tracing the GDS's metal to the cells' pins, since the kit has no LVS deck.
+Power (15.8 mW) and IR drop (0.55%) count only the top's own logic, since
+the lane's run lies in a folder of another name and the configuration did
+not yet state the lanes' power. The run ended in SIGNOFF FAIL: rtl,
+crossings and clocks on their stale pending rows, constrained on chain 8's
+scan input, slack and electrical open on their rows, and levels open since
+the lane is not signed off.

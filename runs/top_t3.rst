@@ -93,14 +93,16 @@ three hours.
   shift mode made it longer than the crossings' bound of one core cycle.
   The func SDC now bounds that input by one bus cycle instead, and a run of
   slack, constrained, exceptions and sdc with that SDC on the same database
-  passed every slack item (40 of 40) and failed only on the slack row,
-  which we removed.
+  passed every slack item (40 of 40), constrained (19 of 19), exceptions
+  and sdc, and failed only on the slack row, which we removed.
 - Levels stays open on its row. The lane's GDS in the views is the one that
   its finishing stage wrote again at commit 3b78193, and no lane run has
   judged that file.
 - Power and IR drop ran without the lanes' power, since the lane's own run
-  lies in a folder of another name, so they are the top's own logic only
-  (16.7 mW, 0.55%). The configuration now states each lane's 85.1 mW.
+  lies in a folder of another name, so they counted the top's own logic
+  only (16.7 mW, 0.55%). The configuration now states each lane's 85.1 mW,
+  and a run of power and ir with it on the same database passed with
+  697.5 mW and 1.07% drop (limit 1.5%).
 
 .. list-table::
    :header-rows: 1
@@ -109,10 +111,10 @@ three hours.
      - Run t2 (whole run)
      - Run t3
    * - Worst setup, func
-     - met at every corner
+     - +11.0 ps at SS
      - met with this revision's SDC (-522 ps on chain 8's input with the old bound)
    * - Worst hold, func FF
-     - met
+     - +0.1 ps
      - +7.0 ps
    * - Worst hold, shift
      - -127 ps at SS, removal -168 ps
@@ -121,11 +123,11 @@ three hours.
      - 1 (348.6 ps)
      - 0
    * - Port skew
-     - 
+     - 29.9 ps
      - 28.9 ps
    * - LVS, routing, gate-level simulation, equivalence, rtl, crossings, clocks
      - pass
      - pass
    * - DRC
-     - see the run t2 record
+     - pass (1,029 of 5,145 windows, 2.5 hours)
      - not run

@@ -98,7 +98,7 @@ run t2 (runs/top_t2.rst). Earlier figures name their run.
 | Top detailed routing | no violations | 0 after seven passes, 44.5 min on eight threads, 13.2 GB peak (run t3) | runs/top_t3.rst |
 | Routed top at sign-off | 979 ps, both modes, every corner | every setup, hold and removal item met in both modes at SS, TT and FF, worst hold +4.7 ps (shift, FF), no slew miss (signoff run of run t3 with the SDC of commit 0a41feb; drc not run) | runs/top_t3.rst |
 | Top clock tree | skew and insertion reported | clk registers 1,075.9 ps mean insertion and 16.8 ps skew at SS (717.4 and 20.2 ps at FF), lane clock pins 661.9 ps with 6.0 ps spread, hclk 119.0 ps and 13.4 ps (scripts/clock_report.tcl on run t3) | runs/top_t3.rst |
-| Top IR drop, DRC, LVS | sign-off | IR drop 1.07% (VDD) and 1.04% (VSS) with supplies at the M7 pins, 696.4 mW with the eight lanes at TT; DRC passes on 1,029 of 5,145 windows (343,105 markers in 17 rules that stock blocks break too, not judged); LVS passes by pin tracing, since the kit has no LVS deck (signoff run of run t1) | runs/top_route.rst |
+| Top IR drop, DRC, LVS | sign-off | DRC passes on 1,029 of 5,145 windows (338,237 markers in 17 rules that stock blocks break too, not judged) and LVS passes by pin tracing, since the kit has no LVS deck (signoff run of run t2); IR drop 1.07% against 1.5% with 697.5 mW, the eight lanes at their own run's 85.1 mW each (run t3, power and ir checks with the configuration of this revision) | runs/top_t2.rst |
 | Flat timing, both levels | every corner and mode | at SS in func setup -65.5 ps (TNS -9.42 ns with the lanes' own misses) and hold -0.1 ps; at FF in func hold -44.2 ps on lane inputs (TNS -53.6 ns), 37 ps worse than through the lane's view; in shift mode hold -1,136 ps at SS (make flat-timing on runs t1 and r6) | runs/top_route.rst |
 | SLVT share | at most 15% (base) | 0.7% on the routed lane (1,186 of 171,339 cells, run r7), 0.4% on the routed top (174 of 43,552 cells, run t3), 0.7% on the chip (9,662 of 1,414,264 cells) | runs/top_t3.rst |
 | Scan shift, reset X check | every chain, no control output unknown | pass on the routed netlists: lane 8 chains of 1,642 flops (run r6), top 8 chains of 13,136 through the lanes and chain 8 of 1,995 with one lockup latch (runs t2 and t3) | runs/top_t3.rst |
