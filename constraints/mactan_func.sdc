@@ -66,8 +66,12 @@ set_input_delay {*}$outside 0 $scan_inputs
 set_output_delay {*}$outside 0 $scan_outputs
 # The chains carry no functional data while scan_en is 0; the shift mode times these ports against scan_clk.
 set_false_path -from $scan_inputs -to [get_clocks clk]
-# Chain 8 starts on the bus tree, so its input is a core-to-bus crossing that must keep a bound. The shift
-# mode's hold buffers make it longer than one core cycle, and one bus cycle bounds it while it carries no data.
-set_max_delay 4000 -ignore_clock_latency -from $scan_inputs -to [get_clocks hclk]
+# The bus registers have scan inputs only once the flops are swapped, so the bound below is set only then.
+set bus_scan_inputs [get_pins -quiet -of_objects [all_registers -clock hclk] -filter "lib_pin_name == SI"]
+if {[llength $bus_scan_inputs] > 0} {
+  # Chain 8 starts on the bus tree, so its input is a core-to-bus crossing that must keep a bound. The shift
+  # mode's hold buffers make it longer than one core cycle, and one bus cycle bounds it while it carries no data.
+  set_max_delay 4000 -ignore_clock_latency -from $scan_inputs -to $bus_scan_inputs
+}
 # The chains carry no functional data while scan_en is 0; the shift mode times these ports against scan_clk.
 set_false_path -to $scan_outputs
