@@ -131,3 +131,59 @@ three hours.
    * - DRC
      - pass (1,029 of 5,145 windows, 2.5 hours)
      - not run
+
+Flat timing
+-----------
+
+``make flat-timing`` with run t3's netlist and parasitics in place of the
+default top files, one corner and mode a session. Two sessions read the
+func SDC while we were rewriting it and stopped on a broken line, so the
+FF func session ran again, with the SDC of commit 0a41feb, and the SS func
+session with that of commit 29ecef4. The two differ only in how chain 8's
+scan-input bound is written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner and mode
+     - Setup WNS (ps)
+     - Hold WNS, TNS (ps)
+     - Top to lane, setup and hold
+     - Lane to top, setup and hold
+   * - SS func
+     - FLATSS
+     - 
+     - 
+     - 
+   * - SS shift
+     - +4,576.6
+     - +3.2, 0
+     - +7,411.9, +54.2
+     - +5,511.8, +79.7
+   * - FF func
+     - +292.2
+     - -2.6, -115.8
+     - +292.2, -2.6
+     - +425.2, +37.6
+   * - FF shift
+     - +4,754.6
+     - -5.6, -1,182.7
+     - +7,660.3, -5.6
+     - +6,422.9, +37.6
+
+Shift mode now meets hold at SS in flat timing too (run t2: -168.1 ps).
+At FF the remaining misses are lane 4's sample-input registers, 2.6 ps in
+func and 5.6 ps in shift, where the top's sign-off through the lane's FF
+view reads +7.0 and +4.7 ps. The lane's view is about 10 ps kinder than the
+netlist in place, as on run t2. We have not traced the gap, and the top's
+flow keeps no hold margin for it yet.
+
+What was not run or not checked
+-------------------------------
+
+- drc on run t3's GDS, and bench, coverage and mutants, which depend only
+  on the RTL and passed in run t2's whole run.
+- A rebuild of the top from synthesis with this revision's files: run t3
+  reuses run t2's synthesis and placement.
+- The floorplan check fails on run t3 as on run t2 (161 cells in the
+  channels, 138 of them lane 7's tie cells).
