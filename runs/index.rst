@@ -429,3 +429,43 @@ tree. A dash means the stage was not reached or the figure does not apply.
      - see the record
      - 
      - top_t2.rst
+   * - Top t3, tree with shift-mode hold repair (flow 7e0de47, placement of t2)
+     - af6b2cd
+     - tree and shift hold repair
+     - +20.9
+     - 0
+     - +9.8 ps func, +10.0 ps shift (FF)
+     - 
+     - 
+     - 3,199 shift hold buffers
+     - top_t3.rst
+   * - Top t3, global and detailed routing
+     - af6b2cd
+     - detailed routing, fill (seven passes, 44.5 min)
+     - +3.0 (global route)
+     - 0
+     - +10.0 ps (FF)
+     - 0 (28 extra iterations)
+     - 0 routing violations
+     - 275,750 um of wire
+     - top_t3.rst
+   * - Top t3, finishing with trim, Vt swap and slew round
+     - af6b2cd
+     - GDS and hand-off views
+     - +2.4
+     - 0
+     - +7.1 ps (FF)
+     - 
+     - 
+     - 43,552 cells, 174 SLVT
+     - top_t3.rst
+   * - Top t3, sign-off run without drc
+     - af6b2cd
+     - signoff run --only (every check but drc, bench, coverage, mutants)
+     - met in both modes with the SDC of 29ecef4
+     - 
+     - +4.7 ps shift (FF), +7.0 ps func (FF)
+     - 
+     - not run
+     - 697.5 mW, 1.07% IR drop
+     - top_t3.rst

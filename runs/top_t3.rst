@@ -151,10 +151,10 @@ scan-input bound is written.
      - Top to lane, setup and hold
      - Lane to top, setup and hold
    * - SS func
-     - FLATSS
-     - 
-     - 
-     - 
+     - +0.9
+     - +3.2, 0
+     - +77.5, +61.8
+     - +216.9, +79.7
    * - SS shift
      - +4,576.6
      - +3.2, 0

@@ -99,7 +99,7 @@ run t2 (runs/top_t2.rst). Earlier figures name their run.
 | Routed top at sign-off | 979 ps, both modes, every corner | every setup, hold and removal item met in both modes at SS, TT and FF, worst hold +4.7 ps (shift, FF), no slew miss (signoff run of run t3 with the SDC of commit 0a41feb; drc not run) | runs/top_t3.rst |
 | Top clock tree | skew and insertion reported | clk registers 1,075.9 ps mean insertion and 16.8 ps skew at SS (717.4 and 20.2 ps at FF), lane clock pins 661.9 ps with 6.0 ps spread, hclk 119.0 ps and 13.4 ps (scripts/clock_report.tcl on run t3) | runs/top_t3.rst |
 | Top IR drop, DRC, LVS | sign-off | DRC passes on 1,029 of 5,145 windows (338,237 markers in 17 rules that stock blocks break too, not judged) and LVS passes by pin tracing, since the kit has no LVS deck (signoff run of run t2); IR drop 1.07% against 1.5% with 697.5 mW, the eight lanes at their own run's 85.1 mW each (run t3, power and ir checks with the configuration of this revision) | runs/top_t2.rst |
-| Flat timing, both levels | every corner and mode | FF func setup +292.2 ps, hold -2.6 ps on lane 4's sample inputs (TNS -0.12 ns), about 10 ps below the lane view's figure; SS shift hold +3.2 ps; FF shift hold -5.6 ps on the same inputs; FLATROW (make flat-timing on runs t3 and r7) | runs/top_t3.rst |
+| Flat timing, both levels | every corner and mode | FF func setup +292.2 ps, hold -2.6 ps on lane 4's sample inputs (TNS -0.12 ns), about 10 ps below the lane view's figure; SS shift hold +3.2 ps; FF shift hold -5.6 ps on the same inputs; SS func setup +0.9 ps and hold +3.2 ps (make flat-timing on runs t3 and r7) | runs/top_t3.rst |
 | SLVT share | at most 15% (base) | 0.7% on the routed lane (1,186 of 171,339 cells, run r7), 0.4% on the routed top (174 of 43,552 cells, run t3), 0.7% on the chip (9,662 of 1,414,264 cells) | runs/top_t3.rst |
 | Scan shift, reset X check | every chain, no control output unknown | pass on the routed netlists: lane 8 chains of 1,642 flops (run r6), top 8 chains of 13,136 through the lanes and chain 8 of 1,995 with one lockup latch (runs t2 and t3) | runs/top_t3.rst |
 
@@ -155,7 +155,7 @@ Open, each with its row in signoff/pending where the sign-off command judges it:
 - The top cannot pass the levels check while the lane is not signed off.
 - The lane's finishing stage has not run since the Vt swap gained its slew
   round (commit 4f52fba), so `make lane-final` will run it again; the lane
-  has no slew miss on data nets that the round would take.
+  sign-off of run r7 found no slew miss on data nets, so the round should take none.
 - On the routed top 138 tie cells of lane 7's response-chain inputs and 23
   buffers stand in the channels, which our floorplan check fails. The move
   that clears cells from over the lanes sends them to the channel west of
