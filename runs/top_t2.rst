@@ -369,3 +369,5 @@ not yet state the lanes' power. The run ended in SIGNOFF FAIL: rtl,
 crossings and clocks on their stale pending rows, constrained on chain 8's
 scan input, slack and electrical open on their rows, and levels open since
 the lane is not signed off.
+
+Report lines are in runs/excerpts/top_t2.txt.

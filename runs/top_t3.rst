@@ -187,3 +187,5 @@ What was not run or not checked
   reuses run t2's synthesis and placement.
 - The floorplan check fails on run t3 as on run t2 (161 cells in the
   channels, 138 of them lane 7's tie cells).
+
+Report lines are in runs/excerpts/top_t3.txt.
