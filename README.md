@@ -69,7 +69,7 @@ run r6 (RTL of commit 399ec09, flow of commit 5768edb, runs/lane_route.rst)
 with the Vt swap of the finishing stage, and a whole sign-off run on it
 (runs/lane_vt_swap.rst). The routed top is run t3 (RTL of commit af6b2cd,
 placement of run t2, flow of commit 7e0de47 from the tree on, SDC of commit
-0a41feb, runs/top_t3.rst) on the r7 lane views, with a sign-off run of every
+29ecef4, runs/top_t3.rst) on the r7 lane views, with a sign-off run of every
 check but drc, flat timing, the routed-netlist simulations and our target
 scripts. The last whole sign-off run of the top, drc included, is that of
 run t2 (runs/top_t2.rst). Earlier figures name their run.
@@ -96,7 +96,7 @@ run t2 (runs/top_t2.rst). Earlier figures name their run.
 | Lane IR drop, DRC, LVS | sign-off | IR drop 1.22% (VDD) and 1.13% (VSS) with supplies at the M6 pins, 85 mW; DRC and LVS pass (signoff run of run r6, with the notes in the record) | runs/lane_route.rst |
 | Top after global route on the routed lane's views at SS | 979 ps (timed at 978.8) | WNS +3.0 ps, hold +10.0 ps at FF, no overflow (run t3) | runs/top_t3.rst |
 | Top detailed routing | no violations | 0 after seven passes, 44.5 min on eight threads, 13.2 GB peak (run t3) | runs/top_t3.rst |
-| Routed top at sign-off | 979 ps, both modes, every corner | every setup, hold and removal item met in both modes at SS, TT and FF, worst hold +4.7 ps (shift, FF), no slew miss (signoff run of run t3 with the SDC of commit 0a41feb; drc not run) | runs/top_t3.rst |
+| Routed top at sign-off | 979 ps, both modes, every corner | every setup, hold and removal item met in both modes at SS, TT and FF, worst hold +4.7 ps (shift, FF), no slew miss (signoff run of run t3 with the SDC of commit 29ecef4; drc not run) | runs/top_t3.rst |
 | Top clock tree | skew and insertion reported | clk registers 1,075.9 ps mean insertion and 16.8 ps skew at SS (717.4 and 20.2 ps at FF), lane clock pins 661.9 ps with 6.0 ps spread, hclk 119.0 ps and 13.4 ps (scripts/clock_report.tcl on run t3) | runs/top_t3.rst |
 | Top IR drop, DRC, LVS | sign-off | DRC passes on 1,029 of 5,145 windows (338,237 markers in 17 rules that stock blocks break too, not judged) and LVS passes by pin tracing, since the kit has no LVS deck (signoff run of run t2); IR drop 1.07% against 1.5% with 697.5 mW, the eight lanes at their own run's 85.1 mW each (run t3, power and ir checks with the configuration of this revision) | runs/top_t2.rst |
 | Flat timing, both levels | every corner and mode | FF func setup +292.2 ps, hold -2.6 ps on lane 4's sample inputs (TNS -0.12 ns), about 10 ps below the lane view's figure; SS shift hold +3.2 ps; FF shift hold -5.6 ps on the same inputs; SS func setup +0.9 ps and hold +3.2 ps (make flat-timing on runs t3 and r7) | runs/top_t3.rst |
