@@ -160,6 +160,10 @@ Open, each with its row in signoff/pending where the sign-off command judges it:
   buffers stand in the channels, which our floorplan check fails. The move
   that clears cells from over the lanes sends them to the channel west of
   lane 7.
+- Flat timing of run t3 finds lane 4's sample inputs 2.6 ps short of hold
+  at FF in func and 5.6 ps in shift, about 10 ps below what the lane's FF
+  view gives the top's sign-off. We have not traced the gap, and the top
+  keeps no hold margin for it yet.
 - The lane of run r7 misses hold by 8.8 ps at FF on nine sample inputs, whose
   input registers are clocked about 30 ps after the lane's mean arrival,
   and by 42.6 ps on `scan_en` in shift mode. 27 clock pins exceed the slew
