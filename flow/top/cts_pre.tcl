@@ -31,6 +31,47 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 947 "Moved $moved buffers from the channels into the south strip."
 
+# CHANNEL BLOCKAGES
+# Repairs from here to global routing would legalize new buffers into the
+# channels again (21 wire buffers in run t3). Hard blockages keep them out
+# until global routing ends, where global_route_post.tcl removes them so that
+# fill reaches the channels.
+set lane_boxes {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    lappend lane_boxes [$inst getBBox]
+  }
+}
+set lane_boxes [lsort -command { apply { { a b } { expr { [$a xMin] - [$b xMin] } } } } $lane_boxes]
+# The blockages stop short of the end caps at each row's ends, which would
+# otherwise fail the placement check.
+set channel_blockages 0
+foreach west [lrange $lane_boxes 0 end-1] east [lrange $lane_boxes 1 end] {
+  set x0 [$west xMax]
+  set x1 [$east xMin]
+  set middle [expr { ($x0 + $x1) / 2 }]
+  foreach inst [$block getInsts] {
+    if { ![$inst isFixed] || [[$inst getMaster] isBlock] } {
+      continue
+    }
+    set box [$inst getBBox]
+    if { [$box xMax] <= [$west xMax] || [$box xMin] >= [$east xMin] || [$box yMax] <= [$west yMin]
+         || [$box yMin] >= [$west yMax] } {
+      continue
+    }
+    if { [$box xMin] < $middle } {
+      set x0 [expr { max($x0, [$box xMax]) }]
+    } else {
+      set x1 [expr { min($x1, [$box xMin]) }]
+    }
+  }
+  if { $x1 > $x0 } {
+    odb::dbBlockage_create $block $x0 [$west yMin] $x1 [$west yMax]
+    incr channel_blockages
+  }
+}
+utl::info FLW 948 "Blocked $channel_blockages channels for placement."
+
 # TRUNK, LANE TREE AND DELAY LINES
 source $::env(TOP_CLOCK_TRUNK_TCL)
 global_connect

@@ -32,16 +32,18 @@ foreach inst [$block getInsts] {
   }
 }
 set lanes [lsort -command { apply { { a b } { expr { [$a xMin] - [$b xMin] } } } } $lanes]
-# Targets are the channels' middles and the free sides of the first and last
-# lanes, 5 um out from their edges.
+# Targets are the channels' middles, a point 5 um west of the first lane and
+# the middle of the strip east of the last. That strip is only 6 um wide, but
+# lane 7's response-chain inputs are tied there, and without it their tie
+# cells went to the channel west of lane 7.
 set core [$block getCoreArea]
 set margin [expr { 5 * [$block getDbUnitsPerMicron] }]
 set gaps [list [expr { [[lindex $lanes 0] xMin] - $margin }]]
 foreach west [lrange $lanes 0 end-1] east [lrange $lanes 1 end] {
   lappend gaps [expr { ([$west xMax] + [$east xMin]) / 2 }]
 }
-if { [$core xMax] - [[lindex $lanes end] xMax] > 2 * $margin } {
-  lappend gaps [expr { [[lindex $lanes end] xMax] + $margin }]
+if { [$core xMax] - [[lindex $lanes end] xMax] > $margin / 5 } {
+  lappend gaps [expr { ([[lindex $lanes end] xMax] + [$core xMax]) / 2 }]
 }
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set moved 0
