@@ -46,7 +46,7 @@ LANE_GLOBAL_ROUTE_KEY := $(call lane_key,$(LANE_CTS_KEY),$(PROJECT)/flow/lane/gl
 LANE_ROUTE_KEY := $(call lane_key,$(LANE_GLOBAL_ROUTE_KEY),,/^# ROUTING/$(COMMA)/^# FINISH/p)
 LANE_ECO_KEY := $(call lane_key,$(LANE_ROUTE_KEY),$(addprefix $(PROJECT)/flow/lane/,eco.tcl eco_timing.tcl eco_route.tcl \
 	eco_report.tcl),/^# ROUTING/$(COMMA)/^# FINISH/p)
-LANE_FINAL_KEY := $(call lane_key,$(LANE_ROUTE_KEY),$(PROJECT)/flow/lane/final_vt_swap.tcl $(PROJECT)/flow/vt_swap.tcl,/^# FINISH/$(COMMA)$$p)
+LANE_FINAL_KEY := $(call lane_key,$(LANE_ECO_KEY),$(PROJECT)/flow/lane/final_vt_swap.tcl $(PROJECT)/flow/vt_swap.tcl,/^# FINISH/$(COMMA)$$p)
 
 lane-synth: $(LANE_STAMPS)/synth-$(LANE_SYNTH_KEY)
 lane-floorplan: $(LANE_STAMPS)/floorplan-$(LANE_FLOORPLAN_KEY)
@@ -102,13 +102,13 @@ $(LANE_LATE_STAGES): LANE_THREADS := 8
 # threads as on eight. The build machine needs swap beside its 47 GB of memory for it.
 
 $(LANE_STAMPS)/cts-%: $(LANE_STAMPS)/place-$(LANE_PLACE_KEY)
-	rm -f $(LANE_STAMPS)/cts-* $(LANE_STAMPS)/global_route-* $(LANE_STAMPS)/route-* $(LANE_STAMPS)/final-*
+	rm -f $(LANE_STAMPS)/cts-* $(LANE_STAMPS)/global_route-* $(LANE_STAMPS)/route-* $(LANE_STAMPS)/eco-* $(LANE_STAMPS)/final-*
 	$(LANE_ORFS) clean_cts
 	$(LANE_ORFS) do-cts
 	touch $@
 
 $(LANE_STAMPS)/global_route-%: $(LANE_STAMPS)/cts-$(LANE_CTS_KEY)
-	rm -f $(LANE_STAMPS)/global_route-* $(LANE_STAMPS)/route-* $(LANE_STAMPS)/final-*
+	rm -f $(LANE_STAMPS)/global_route-* $(LANE_STAMPS)/route-* $(LANE_STAMPS)/eco-* $(LANE_STAMPS)/final-*
 	$(LANE_ORFS) clean_route
 	$(LANE_ORFS) do-5_1_grt
 	touch $@
@@ -120,18 +120,18 @@ $(LANE_STAMPS)/route-%: $(LANE_STAMPS)/global_route-$(LANE_GLOBAL_ROUTE_KEY)
 
 # The ECO reads the filled routed database and writes 5_4_eco.odb beside it. Edits, routing and the timing
 # report each take a session of their own: with the timing data still loaded, detailed routing needed 61 GB
-# and swapped for most of its run. Its routing does not finish yet (runs/lane_eco.rst), so the finishing
-# stage still reads the stock 5_route.odb.
+# and swapped for most of its run. The finishing stage reads the ECO's database in place of 5_route.odb.
 $(LANE_STAMPS)/eco-%: $(LANE_STAMPS)/route-$(LANE_ROUTE_KEY)
-	rm -f $(LANE_STAMPS)/eco-* $(LANE_RESULTS)/5_4_eco*.odb
+	rm -f $(LANE_STAMPS)/eco-* $(LANE_STAMPS)/final-* $(LANE_RESULTS)/5_4_eco*.odb
 	$(LANE_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/lane/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_edit
 	$(LANE_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/lane/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route
 	test -f $(LANE_RESULTS)/5_4_eco.odb
 	$(LANE_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/lane/eco_report.tcl RUN_LOG_NAME_STEM=5_4_eco_report
 	touch $@
 
-$(LANE_STAMPS)/final-%: $(LANE_STAMPS)/route-$(LANE_ROUTE_KEY)
+$(LANE_STAMPS)/final-%: $(LANE_STAMPS)/eco-$(LANE_ECO_KEY)
 	rm -f $(LANE_STAMPS)/final-*
+	cp $(LANE_RESULTS)/5_4_eco.odb $(LANE_RESULTS)/5_route.odb
 	$(LANE_ORFS) clean_finish
 	$(LANE_ORFS) do-finish do-gds
 	touch $@

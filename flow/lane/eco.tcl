@@ -74,6 +74,10 @@ foreach {port master} $port_buffers {
 # A net that the repair changes has no parasitics until it is routed, so the margins cover the wire it
 # gains. Buffer removal is left out, since it merges nets whose wires would all have to go.
 repair_timing -setup -setup_margin 10 -skip_buffer_removal
+# The lane's views carry no derates, so at the top a sample input's hold check misses the late derate on
+# the lane's own clock path. Flat timing of run t3 read lane 4's sample inputs about 10 ps worse than its
+# view did, so these inputs are repaired 10 ps beyond the margin that the other paths get.
+set_input_delay {*}$outside -min -10 [get_ports {in_data[*] in_valid}]
 repair_timing -hold -hold_margin 8
 
 # LEGALIZATION
@@ -121,5 +125,23 @@ foreach name [dict keys $stale] {
 puts "ECO: [expr {[llength [$block getInsts]] - [dict size $cells_before]}] new cells, $changed_cells new,\
   resized or moved, [dict size $stale] nets to route again"
 global_route -end_incremental
+
+# FULL REROUTE
+# Kept wires did not survive the edits: detailed routing of the edited database reached 1.9 million
+# violations in its first pass, where the unedited lane read the same way had 160 (runs/lane_eco.rst).
+# Every signal net therefore loses its wires and is routed again on guides from a fresh global route.
+set destroyed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts "ECO: $destroyed nets lose their wires"
+pin_access
+global_route -congestion_iterations 30 -congestion_report_iter_step 5 -verbose \
+  -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt
 
 write_db $::env(RESULTS_DIR)/5_4_eco_placed.odb

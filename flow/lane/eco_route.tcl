@@ -1,30 +1,35 @@
 read_db $::env(RESULTS_DIR)/5_4_eco_placed.odb
 
-# KEPT WIRES
-# A new session reads the guides of every net and routes them all again on top of the wires that are
-# kept, which took the full 47 GB and ended in a crash. Nets that keep their wires lose their guides, so
-# that track assignment and the first pass take only the nets that the edit session stripped.
+# GUIDES
+# The edit session leaves every signal net without wires and with guides of its own global route.
 set block [ord::get_db_block]
-set kept_nets 0
-set stripped_nets 0
+set routed 0
+set unguided {}
 foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  if {[$net getWire] ne "NULL"} {
-    $net clearGuides
-    incr kept_nets
-  } elseif {[llength [$net getGuides]] > 0} {
-    incr stripped_nets
-  }
+  if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[$net getWire] ne "NULL"} { incr routed }
+  if {[llength [$net getGuides]] == 0} { lappend unguided [$net getName] }
 }
-puts "eco route: $kept_nets nets keep their wires, $stripped_nets nets to route"
+if {$routed > 0 || [llength $unguided] > 0} {
+  utl::error FLW 930 "ECO route: $routed nets keep wires, [llength $unguided] nets have no guides\
+    ([lrange $unguided 0 4])."
+}
 
 # DETAILED ROUTE
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
-if {[check_antennas]} {
+# The same arguments as the route stage's.
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
+  -verbose 1 -drc_report_iter_step 5]
+detailed_route {*}$route_args
+set antenna_rounds 0
+while {[check_antennas] && $antenna_rounds < 5} {
   repair_antennas
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+  detailed_route {*}$route_args
+  incr antenna_rounds
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+if {![design_is_routed]} {
+  utl::error FLW 931 "ECO route: the lane has unrouted nets."
+}
 
 # FILL AND SUPPLIES
 filler_placement $::env(FILL_CELLS)
