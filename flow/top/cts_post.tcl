@@ -130,7 +130,7 @@ foreach line $::top_delay_lines error $errors {
     [llength [lindex $line 1]] {*}$error]
 }
 
-detailed_placement
+detailed_placement -max_displacement {400 400}
 global_connect
 estimate_parasitics -placement
 clock_report "after the tree"
@@ -239,7 +239,9 @@ set_dont_use [get_lib_cells */BUF*_ASAP7_75t_R]
 # here for the longer wires of global routing, or the repair there removes
 # the hold buffers again.
 repair_timing_helper -max_buffer_percent 100 -setup_margin 20
-detailed_placement
+# A buffer that repair puts into a blocked channel may be 150 um from the
+# nearest free row, beyond the legalizer's default reach of about 27 um.
+detailed_placement -max_displacement {400 400}
 check_placement -verbose
 # The resizer's buffers join the supply nets; the stock flow connects them only later.
 global_connect

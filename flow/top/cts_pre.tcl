@@ -32,10 +32,9 @@ foreach inst [$block getInsts] {
 utl::info FLW 947 "Moved $moved buffers from the channels into the south strip."
 
 # CHANNEL BLOCKAGES
-# Repairs from here to global routing would legalize new buffers into the
-# channels again (21 wire buffers in run t3). Hard blockages keep them out
-# until global routing ends, where global_route_post.tcl removes them so that
-# fill reaches the channels.
+# Repairs after the tree would legalize new buffers into the channels again
+# (21 wire buffers in run t3). Hard blockages keep them out until
+# global_route_pre.tcl removes them.
 set lane_boxes {}
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] isBlock] } {

@@ -25,7 +25,8 @@ set_dont_use [get_lib_cells */BUF*_ASAP7_75t_R]
 
 slack_report "shift mode, before hold repair"
 repair_timing -hold -hold_margin 10 -max_buffer_percent 100 -verbose
-detailed_placement
+# The channels are still blocked; see cts_post.tcl.
+detailed_placement -max_displacement {400 400}
 check_placement -verbose
 global_connect
 estimate_parasitics -placement
