@@ -469,3 +469,43 @@ tree. A dash means the stage was not reached or the figure does not apply.
      - not run
      - 697.5 mW, 1.07% IR drop
      - top_t3.rst
+   * - Lane r8, timing ECO on run r6's route, every net routed again
+     - 834e255
+     - ECO edits, global and detailed routing (six passes, 82 min)
+     - -87.3 (extracted)
+     - -3.02
+     - +1.4 ps, scan_en free
+     - 0
+     - 0 routing violations
+     - 495 hold buffers, 341 resized
+     - lane_eco.rst
+   * - Lane r8, finishing with the Vt swap, and its sign-off run
+     - 834e255
+     - GDS, hand-off views, signoff run --record
+     - +0.6
+     - 0
+     - +3.4 ps (FF)
+     - 
+     - pass (113 of 561 windows)
+     - 560 SLVT cells
+     - lane_eco.rst
+   * - Top t4, from synthesis on the r8 views
+     - 577a836
+     - detailed routing, fill (five passes, 39.8 min)
+     - -18.8 (global route)
+     - -0.02
+     - +10.0 ps (FF)
+     - 0
+     - 0 routing violations
+     - 214,407 um of wire
+     - top_t4.rst
+   * - Top t4, finishing and sign-off run without drc
+     - 577a836
+     - GDS, hand-off views, signoff run --only
+     - +4.4
+     - 0
+     - -2.8 ps func, -7.9 ps shift (FF)
+     - 
+     - not run
+     - 36,139 cells, 694.9 mW, 1.07% IR drop
+     - top_t4.rst
