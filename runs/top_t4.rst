@@ -92,7 +92,9 @@ Setup passes at every corner in both modes (+4.4 ps at SS), and so do the
 clocks, crossings, constrained, exceptions, sdc, electrical, LVS, IR drop
 (1.07% on VDD and 1.04% on VSS against 1.5%, 694.9 mW with the lanes) and
 routing checks. The levels check ran before the lane's own run had written
-its report.
+its report. Once run r8's sign-off had ended, ``--only levels,slack`` read
+the lane's report as OPEN (size and clocks) and both checks as open on their
+pending rows.
 
 The func miss is the finishing stage's -2.8 ps. In shift mode run t3 had
 +4.7 ps at FF after 3,199 shift-mode hold buffers, while run t4's repair took

@@ -36,10 +36,10 @@ stage reruns only when the content of its inputs changes), `make top-place`, `ma
 the top. `make lane-views` writes the lane's hand-off views from its final
 database, and `make top-views` takes the top on them to GDS and its own
 views (`make top-picture TOP_PICTURE_STAGE=6_final` draws the routed top).
-`make lane-eco` edits the routed lane and routes it again, but its routing
-does not finish yet (runs/lane_eco.rst), so `make lane-final` reads the
-stock routed lane and applies a Vt swap to it before the final report
-(runs/lane_vt_swap.rst); the top's finishing stage does the same. `make scan-sim-lane`, `scan-sim-top`, `xcheck-lane`, `xcheck-top`,
+`make lane-eco` edits the routed lane for timing and routes every net
+again (runs/lane_eco.rst), and `make lane-final` takes the result through a
+Vt swap to the final report and GDS (runs/lane_vt_swap.rst); the top's
+finishing stage applies the same swap. `make scan-sim-lane`, `scan-sim-top`, `xcheck-lane`, `xcheck-top`,
 `flat-timing`, `lane-floorplan-check`, `top-floorplan-check`,
 `vt-share-check`, `lane-clock-report` and `top-clock-report` run the
 project's own checks, and `make signoff` rebuilds both levels to GDS and runs
@@ -64,15 +64,16 @@ machine's 47 GB, so that machine has 40 GB of swap besides. CI does not route.
 The design is not signed off. This revision holds the full-size RTL of both
 levels, the reference model and its vectors, the testbench, the constraints,
 the flows of both levels to GDS and hand-off views, the sign-off targets, and
-the project's own target scripts and simulations. The routed lane is run r7:
-run r6 (RTL of commit 399ec09, flow of commit 5768edb, runs/lane_route.rst)
-with the Vt swap of the finishing stage, and a whole sign-off run on it
-(runs/lane_vt_swap.rst). The routed top is run t3 (RTL of commit af6b2cd,
-placement of run t2, flow of commit 7e0de47 from the tree on, SDC of commit
-29ecef4, runs/top_t3.rst) on the r7 lane views, with a sign-off run of every
-check but drc, flat timing, the routed-netlist simulations and our target
-scripts. The last whole sign-off run of the top, drc included, is that of
-run t2 (runs/top_t2.rst). Earlier figures name their run.
+the project's own target scripts and simulations. The routed lane is run r8:
+run r6's route (RTL of commit 399ec09, runs/lane_route.rst) with the timing
+ECO and finishing stage of commit 834e255, and a whole sign-off run on it
+(runs/lane_eco.rst). The routed top is run t4, built from synthesis on the
+r8 views with the flow of commit 577a836 (runs/top_t4.rst), with a sign-off
+run of every check but drc, bench, coverage and mutants, flat timing at the
+fast corner in both modes and the slow corner in func, the routed-netlist
+simulations and our target scripts. The last whole sign-off run of the top,
+drc included, is that of run t2 (runs/top_t2.rst). Earlier figures name
+their run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -84,24 +85,24 @@ run t2 (runs/top_t2.rst). Earlier figures name their run.
 | Mutants | 26 of 30, 14 of 20 in control logic | top 26 of 30 and 20 of 20, lane 29 of 30 and 17 of 20 (CI run of 4b37224) | runs/mutants.rst |
 | Coverage | 90% of lines and branches | top 98.1% and 96.8%, lane 99.0% and 96.8% (clean-checkout CI run of 57f6488) | runs/mutants.rst |
 | Lane cells | 26,000 planned (52,000 in the limits) | 160,521 at three sections | runs/lane_pipeline.rst |
-| Top cells, own logic | 14,000 planned (28,000 in the limits) | 18,114 at synthesis (correlator 16,196); 43,552 on the routed top, 26,520 of them timing repair buffers (run t3) | runs/top_t3.rst |
+| Top cells, own logic | 14,000 planned (28,000 in the limits) | 17,934 at synthesis (correlator 16,016); 36,139 on the routed top, 19,110 of them timing repair buffers (run t4) | runs/top_t4.rst |
 | SRAMs | 80 | 64 (8 a lane at three sections) | runs/lane_synthesis.rst |
 | Lane outline | twice as tall as wide, 52% routed | 164.2 x 324.0 um, 45.7% routed without taps, outside our 49 to 55% band (run r6) | runs/lane_route.rst |
-| Top outline, channels | about 4.5 to 1, channels at most 12 um | 1467.5 x 343.2 um, 4.28 to 1, channels 11.2 um; on the routed top 161 cells stand in the channels, 138 of them the tie cells of lane 7's response-chain inputs, which fails our check (runs t2 and t3) | runs/top_t2.rst |
+| Top outline, channels | about 4.5 to 1, channels at most 12 um | 1467.5 x 343.2 um, 4.28 to 1, channels 11.2 um, no cell but end caps in the channels of the routed top; our floorplan check passes all 58 checks (run t4) | runs/top_t4.rst |
 | Lane after clock tree and repair at SS | 979 ps (timed at 978.8) | WNS -39.1 ps, TNS -0.83 ns, hold +9.8 ps (run r6) | runs/lane_route.rst |
 | Lane after global route at SS | 979 ps (timed at 978.8) | WNS -55.6 ps, TNS -3.18 ns, hold +9.7 ps, no overflow, no slew miss (run r6) | runs/lane_route.rst |
-| Lane detailed routing | no violations | 0 after six passes, 93 min on eight threads, 47.8 GB peak (run r6) | runs/lane_route.rst |
-| Routed lane at sign-off | 979 ps, both modes, every corner | setup met at every corner after the Vt swap (run r6: -31.6 ps at SS); hold -8.8 ps at FF and -4.1 ps at TT on 9 sample inputs, -42.6 ps on scan_en in shift mode (signoff run of run r7) | runs/lane_vt_swap.rst |
-| Lane clock tree | skew and insertion reported | SS 411 ps mean insertion, 70 ps skew; FF 257 ps, 52 ps (scripts/clock_report.tcl on the routed lane with its SPEF, run r6); 27 clock pins over the 60 ps slew limit at TT | runs/lane_route.rst |
-| Lane IR drop, DRC, LVS | sign-off | IR drop 1.22% (VDD) and 1.13% (VSS) with supplies at the M6 pins, 85 mW; DRC and LVS pass (signoff run of run r6, with the notes in the record) | runs/lane_route.rst |
-| Top after global route on the routed lane's views at SS | 979 ps (timed at 978.8) | WNS +3.0 ps, hold +10.0 ps at FF, no overflow (run t3) | runs/top_t3.rst |
-| Top detailed routing | no violations | 0 after seven passes, 44.5 min on eight threads, 13.2 GB peak (run t3) | runs/top_t3.rst |
-| Routed top at sign-off | 979 ps, both modes, every corner | every setup, hold and removal item met in both modes at SS, TT and FF, worst hold +4.7 ps (shift, FF), no slew miss (signoff run of run t3 with the SDC of commit 29ecef4; drc not run) | runs/top_t3.rst |
-| Top clock tree | skew and insertion reported | clk registers 1,075.9 ps mean insertion and 16.8 ps skew at SS (717.4 and 20.2 ps at FF), lane clock pins 661.9 ps with 6.0 ps spread, hclk 119.0 ps and 13.4 ps (scripts/clock_report.tcl on run t3) | runs/top_t3.rst |
-| Top IR drop, DRC, LVS | sign-off | DRC passes on 1,029 of 5,145 windows (338,237 markers in 17 rules that stock blocks break too, not judged) and LVS passes by pin tracing, since the kit has no LVS deck (signoff run of run t2); IR drop 1.07% against 1.5% with 697.5 mW, the eight lanes at their own run's 85.1 mW each (run t3, power and ir checks with the configuration of this revision) | runs/top_t2.rst |
-| Flat timing, both levels | every corner and mode | FF func setup +292.2 ps, hold -2.6 ps on lane 4's sample inputs (TNS -0.12 ns), about 10 ps below the lane view's figure; SS shift hold +3.2 ps; FF shift hold -5.6 ps on the same inputs; SS func setup +0.9 ps and hold +3.2 ps (make flat-timing on runs t3 and r7) | runs/top_t3.rst |
-| SLVT share | at most 15% (base) | 0.7% on the routed lane (1,186 of 171,339 cells, run r7), 0.4% on the routed top (174 of 43,552 cells, run t3), 0.7% on the chip (9,662 of 1,414,264 cells) | runs/top_t3.rst |
-| Scan shift, reset X check | every chain, no control output unknown | pass on the routed netlists: lane 8 chains of 1,642 flops (run r6), top 8 chains of 13,136 through the lanes and chain 8 of 1,995 with one lockup latch (runs t2 and t3) | runs/top_t3.rst |
+| Lane detailed routing | no violations | 0 after six passes, 93 min on eight threads, 47.8 GB peak (run r6); the ECO's full reroute 0 after six passes, 82 min, 47.8 GB (run r8) | runs/lane_eco.rst |
+| Routed lane at sign-off | 979 ps, both modes, every corner | every setup and hold item met in both modes at SS, TT and FF after the ECO and a Vt swap of 560 cells (setup +0.6 ps at SS, hold +3.4 ps at FF in the flow's report); slack and electrical pass (signoff run of run r8) | runs/lane_eco.rst |
+| Lane clock tree | skew and insertion reported | SS 412.4 ps mean insertion, 67.0 ps skew; FF 257.7 ps, 54.8 ps (scripts/clock_report.tcl on run r8 with its SPEF); 10 clock pins over the 60 ps slew limit at TT, worst 71.1 ps (run r7: 27 pins, 84.5 ps) | runs/lane_eco.rst |
+| Lane IR drop, DRC, LVS | sign-off | DRC passes on 113 of 561 windows (32,237 markers in 15 rules that stock blocks break too, not judged) and LVS passes by pin tracing (signoff run of run r8); IR drop 1.22% (VDD) and 1.13% (VSS) with supplies at the M6 pins, 85.3 mW | runs/lane_eco.rst |
+| Top after global route on the routed lane's views at SS | 979 ps (timed at 978.8) | WNS -18.8 ps on lane 7's first reset stage, hold +10.0 ps at FF, no overflow (run t4) | runs/top_t4.rst |
+| Top detailed routing | no violations | 0 after five passes, 39.8 min on eight threads, 12.4 GB peak (run t4) | runs/top_t4.rst |
+| Routed top at sign-off | 979 ps, both modes, every corner | setup met in both modes at every corner (+4.4 ps at SS); hold at FF -2.8 ps in func (5 endpoints on lane 5's and lane 4's sample inputs) and -7.9 ps in shift (283 endpoints, TNS -0.21 ns); every other timed item met, no slew miss (signoff run of run t4, drc not run) | runs/top_t4.rst |
+| Top clock tree | skew and insertion reported | clk registers 1,087.6 ps mean insertion and 22.0 ps skew at SS (725.3 and 17.8 ps at FF), lane clock pins 673.4 ps with 6.6 ps spread (9.0 ps at FF), hclk 117.4 ps and 6.2 ps (scripts/clock_report.tcl on run t4) | runs/top_t4.rst |
+| Top IR drop, DRC, LVS | sign-off | IR drop 1.07% (VDD) and 1.04% (VSS) against 1.5% with 694.9 mW, LVS passes by pin tracing, since the kit has no LVS deck (run t4); DRC passed on 1,029 of 5,145 windows on run t2 and was not run on run t4 | runs/top_t4.rst |
+| Flat timing, both levels | every corner and mode | SS func setup +0.6 ps and hold +3.3 ps; FF func setup +290.2 ps, hold -8.9 ps on the sample inputs of lanes 4 to 6 (TNS -6.99 ns), about 6 ps below the lanes' view; FF shift hold -12.4 ps (TNS -15.76 ns); SS shift not run (make flat-timing on runs t4 and r8) | runs/top_t4.rst |
+| SLVT share | at most 15% (base) | 0.3% on the routed lane (560 of 171,854 cells, run r8), 0.6% on the routed top (213 of 36,139 cells, run t4), 0.3% on the chip (4,693 of 1,410,971 cells) | runs/top_t4.rst |
+| Scan shift, reset X check | every chain, no control output unknown | pass on the routed netlists: lane 8 chains of 1,642 flops (run r8), top 8 chains through the lanes and chain 8 of 1,995 flops (run t4) | runs/top_t4.rst |
 
 Closed in this revision:
 
@@ -138,6 +139,15 @@ Closed in this revision:
   tree and the Vt swap's slew round, and its sign-off run, drc left out,
   meets every setup, hold and removal item in both modes at every corner,
   with no slew miss (runs/top_t2.rst, runs/top_t3.rst).
+- The timing ECO on the routed lane (run r8): SRAM leaf drivers upsized,
+  port buffers on `scan_en` and `scan_out`, setup and hold repair with
+  `scan_en` free, and every net routed again on fresh guides without a
+  violation. After the finishing Vt swap its whole sign-off run passes
+  slack and electrical in both modes (runs/lane_eco.rst).
+- The top built from synthesis on the r8 views (run t4): no cell but end
+  caps in the channels, so our top floorplan check passes, and a sign-off run
+  without drc, bench, coverage and mutants in which every check but slack and
+  levels passes (runs/top_t4.rst).
 - Flat timing of the whole design at both corners and modes, from the top's
   and the lane's final netlists and parasitics.
 - Scan shift and four-state reset simulations of both levels on the routed
@@ -148,29 +158,21 @@ Closed in this revision:
 
 Open, each with its row in signoff/pending where the sign-off command judges it:
 
-- The routed top of run t3 has not been through drc; its last drc run is
-  run t2's. Its sign-off run reused run t2's placement, which was made with
-  the func SDC from before the scan-input change, and left out the RTL
-  checks that run t2's whole run passed on the same RTL.
+- The routed top of run t4 misses hold at FF by 2.8 ps in func on five of
+  lane 4's and lane 5's sample inputs, where every cell left on the path is
+  RVT, and by 7.9 ps in shift on 283 endpoints (the tester's inputs into the
+  lanes and `rst_n` into the reset synchronizer). The shift-mode repair after
+  the tree worked with placement wires and a 10 ps margin, which routing used
+  up. A hold ECO on the routed top, as the lane has, is the fix.
+- Flat timing of run t4 finds the sample inputs of lanes 4 to 6 up to 8.9 ps
+  short of hold at FF in func, about 6 ps below what the lanes' FF view gives
+  the top. The 10 ps of extra hold that the lane's ECO gave these inputs does
+  not reach the top, whose repair works to the view. The top needs its own
+  margin at the lane pins, or views that carry the lane's derates.
+- Run t4 has not been through drc, bench, coverage and mutants; run t2's whole
+  run passed them on the same RTL.
 - The top cannot pass the levels check while the lane is not signed off.
-- The lane's finishing stage has not run since the Vt swap gained its slew
-  round (commit 4f52fba), so `make lane-final` will run it again; the lane
-  sign-off of run r7 found no slew miss on data nets, so the round should take none.
-- On the routed top 138 tie cells of lane 7's response-chain inputs and 23
-  buffers stand in the channels, which our floorplan check fails. The move
-  that clears cells from over the lanes sends them to the channel west of
-  lane 7.
-- Flat timing of run t3 finds lane 4's sample inputs 2.6 ps short of hold
-  at FF in func and 5.6 ps in shift, about 10 ps below what the lane's FF
-  view gives the top's sign-off. We have not traced the gap, and the top
-  keeps no hold margin for it yet.
-- The lane of run r7 misses hold by 8.8 ps at FF on nine sample inputs, whose
-  input registers are clocked about 30 ps after the lane's mean arrival,
-  and by 42.6 ps on `scan_en` in shift mode. 27 clock pins exceed the slew
-  limit, and `scan_en` and `scan_out` have no port buffers
-  (runs/lane_vt_swap.rst, runs/lane_eco.rst). The lane's tree stage needs
-  the shift-mode hold repair that the top now has, and a rerun from the tree
-  takes about five hours.
+10 clock pins over the 60 ps slew limit at TT, worst 71.1 ps (run r7: 27 pins, 84.5 ps)OPEN
 - The look-ahead section costs about 43,000 cells, so the lane is six times
   its planned size and the size check fails. The section arithmetic needs a
   cheaper form and a new review, so RTL freeze is not declared.
