@@ -172,7 +172,15 @@ Open, each with its row in signoff/pending where the sign-off command judges it:
 - Run t4 has not been through drc, bench, coverage and mutants; run t2's whole
   run passed them on the same RTL.
 - The top cannot pass the levels check while the lane is not signed off.
-10 clock pins over the 60 ps slew limit at TT, worst 71.1 ps (run r7: 27 pins, 84.5 ps)OPEN
+- 10 of the lane's 13,136 clock pins exceed the 60 ps slew limit at TT
+  (71.1 ps). The ECO's larger SRAM leaf drivers took the worst from 84.5 ps,
+  and the rest is the wire of long leaf nets, which needs a change in the
+  lane's tree (runs/lane_eco.rst).
+- The reset branch of lane 7 crosses the row in two register hops, each
+  close to a full cycle at SS. Run t4 met it only after the finishing Vt
+  swap (-18.8 ps at global route), so it is a weakness of the floorplan.
+- The top's power check counts each lane at run r7's 85.1 mW; run r8 reads
+  85.3 mW.
 - The look-ahead section costs about 43,000 cells, so the lane is six times
   its planned size and the size check fails. The section arithmetic needs a
   cheaper form and a new review, so RTL freeze is not declared.
