@@ -542,6 +542,17 @@ footprint and pins, so no wire changes. SLVT stays out of synthesis and of
 every repair before this step, which leaves most of the 15% for the timing
 ECO.
 
+Each level also takes a timing ECO on its routed database. Its edits are made
+against the extracted parasitics with ``scan_en`` left free, so that the scan
+paths of shift mode get their hold repair in the same session, and the sample
+inputs are repaired 10 ps beyond the 8 ps hold margin. The lane's views carry
+no derates, so flat timing reads these inputs several ps worse than the views
+do, and the top can only see that margin through its own repair. Every
+signal net is then routed again from a fresh global route. The lane's ECO
+runs ahead of its Vt swap. The top is finished once, and its ECO starts from
+that database, so that the clock trim and the swap are already in the slack
+that it repairs. The top is then finished a second time.
+
 Budgets
 -------
 
