@@ -21,10 +21,11 @@ slack_report "routed top before the ECO"
 unset_case_analysis [get_ports scan_en]
 unset_path_exceptions -from [get_ports {scan_in[*]}] -to [get_clocks clk]
 # The lane's FF view carries no derates, and flat timing of run t4 read the lanes' sample inputs up to
-# 6 ps worse than the view did. Shift mode reads them 1.3 ps worse than func. These inputs are therefore
+# 6 ps worse than the view did. Shift mode reads them 1.3 ps worse than func, and flat timing of run t5
+# read scan_in[0] into lane 0 4.8 ps worse than the view. The inputs into the lanes are therefore
 # repaired 10 ps beyond the margin that the other paths get.
 set outside [at_mean_arrival clk]
-set_input_delay {*}$outside -min -10 [get_ports {in_data[*] in_valid[*]}]
+set_input_delay {*}$outside -min -10 [get_ports {in_data[*] in_valid[*] scan_in[*]}]
 report_worst_slack -min
 report_checks -path_delay min -group_path_count 5 -format end -digits 1
 
