@@ -509,3 +509,33 @@ tree. A dash means the stage was not reached or the figure does not apply.
      - not run
      - 36,139 cells, 694.9 mW, 1.07% IR drop
      - top_t4.rst
+   * - Top t5, hold ECO on run t4's finished database, every net routed again
+     - f316e03
+     - ECO edits, global and detailed routing (seven passes, 28.5 min)
+     - -105.3 (global route)
+     - -15.99
+     - +1.6 ps (FF, global route)
+     - 0
+     - 0 routing violations
+     - 5,594 hold buffers, 218,674 um of wire
+     - top_t5.rst
+   * - Top t5, second finish and whole sign-off run
+     - f316e03
+     - GDS, hand-off views, signoff run --record
+     - +1.4
+     - 0
+     - +8.8 ps func, +2.0 ps shift (FF)
+     - 
+     - pass (1,029 of 5,145 windows)
+     - 41,733 cells, 698.4 mW, 1.07% IR drop
+     - top_t5.rst
+   * - Lane section size, run s1
+     - 6956035
+     - synthesis of ``section`` alone, settings and restructured arithmetic
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 42,757 cells a section, 32,748 at best
+     - lane_size.rst

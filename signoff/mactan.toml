@@ -49,9 +49,9 @@ gds = "$top_build/lane_views/mactan_lane.gds"
 lib = { slow = "$top_build/lane_views/mactan_lane_SS.lib", typical = "$top_build/lane_views/mactan_lane_TT.lib", fast = "$top_build/lane_views/mactan_lane_FF.lib" }
 
 # POWER
-# Each lane draws what its own sign-off run gives at TT (run r7), which the top's power and IR drop need.
+# Each lane draws what its own sign-off run gives at TT (run r8), which the top's power and IR drop need.
 [power]
-macro_mw.mactan_lane = 85.1
+macro_mw.mactan_lane = 85.3
 
 # STRUCTURE
 [[allow]]
