@@ -7,9 +7,9 @@ it and reported only faults with a failing case. A second reading of the plan
 and the requirements later added four cases (S1 to S4). Every finding of those
 two readings was accepted, and the plan carries its fix. The pipelined
 revision (adaptation over four advances, one floor in the loop, the powers
-unit's capture advance) was reviewed in the same way and gave R1 to R5. The plan carries the fixes of
-R1, R2, R3 and R5, and R4 is open. The last column names the bench run (see
-the verification plan) or the flow run (runs/) that covers it.
+unit's capture advance) was reviewed in the same way and gave R1 to R5, and
+the plan carries the fixes of all five. The last column names the bench run
+(see the verification plan) or the flow run (runs/) that covers it.
 
 Ordinary operation
 ------------------
@@ -218,9 +218,8 @@ Second reading
 Review of the pipelined revision
 --------------------------------
 
-These findings are accepted. The fixes of R1, R2, R3 and R5 change the
-specification, the model and the RTL together, and the plan and the interface
-note carry them. R4 stays open.
+These findings are accepted. Their fixes change the specification, the
+model and the RTL together, and the plan and the interface note carry them.
 
 .. list-table::
    :header-rows: 1
@@ -274,8 +273,13 @@ note carry them. R4 stays open.
        at each block boundary. The plan's claim that no channel needs such a
        gain does not stop the registers or adaptation from reaching it.
      - Widen s to 19 bits with no saturation in the loop (the bound is about
-       237,000) and saturate only the correction.
-     - not yet
+       237,000) and saturate only the correction. The plan derives the bound
+       as 236,065 for s and 236,190 for t, both below 2^18.
+     - model self-test of the state range (15 blocks of +3 or -3
+       decisions at g = +-511 and a = 4,064, the state past 32,767 and
+       within the bound, the correction at its limit, no step at a block
+       boundary), bench ``saturation`` (lanes 6 and 7 with the same
+       stimulus, bit-exact)
    * - R5
      - low
      - With ``in_valid`` low, a write of ``SEC_GAIN`` leaves

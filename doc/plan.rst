@@ -62,15 +62,18 @@ an equalized sample are -96, -32, 32 and 96 (a unit decision is 32 LSB).
    * - Table entry T_p
      - signed 14 bits, 1/64 LSB
      - 
-   * - Group sums w, state s
-     - signed 18 and 16 bits, 1/64 LSB
-     - s saturates at -32,768 and 32,767 (+-512 LSB)
+   * - Group sums w
+     - signed 18 bits, 1/64 LSB
+     - at most 79,716 in size
+   * - State s
+     - signed 19 bits, 1/64 LSB
+     - not saturated, at most 236,065 in size (about 3,690 LSB)
    * - Section value t
      - signed 19 bits, 1/64 LSB
-     - 
+     - not saturated, at most 236,190 in size
    * - Correction c
      - signed 10 bits, LSB
-     - -512 to 511
+     - saturated to -512 to 511
 
 Shifts written ``>>>`` are arithmetic, so they round towards minus infinity.
 
@@ -90,8 +93,16 @@ symbols.
   multiplies the relative error of A^26 is below 26/4096 = 0.6%, which on the
   largest state that the loop carries near its bound is below the state's own
   truncation once it has decayed.
-- The state saturates at +-512 LSB, four times the sample range, so a
-  saturated state only arises from a gain that no channel needs.
+- The gain and decay registers and adaptation can reach g = 511 at a_max on
+  any channel, so the loop does not saturate and its widths hold the largest
+  state instead. Every term is at most T_0 = 1,022 in size and a group sum at
+  most 6, so a block sum holds at most 13 x 6 x 1,022 = 79,716, and with
+  P_13 = 2,715 and P_26 = 1,796 at a_max the loop keeps
+  |s| <= (1,796 |s| + (4,096 + 2,715) 79,716) / 4,096 + 1, that is
+  |s| <= 236,065. The same figures bound |t_B[j]| by 236,190. Both are below
+  2^18 = 262,144, so 19 bits hold s and t exactly. A smaller gain or decay
+  only lowers the terms and powers, so no table swap takes the state past
+  this bound. Only the correction saturates, at 10 bits.
 - a_max = 4,064/4,096 = 0.992 per symbol bounds the group decay at
   A = 0.969, which keeps the loop stable with truncation and bounds the tail's
   time constant at 128 symbols.
@@ -237,12 +248,17 @@ Feed-forward sums. For j = 0 to 12,
 State. The state s(B) is the tail entering block B. The loop moves two blocks
 per step:
 
-    s(B) = sat16( ((P_26 * s(B-2) + P_13 * v(B-2)) >>> 12) + v(B-1) )
+    s(B) = ((P_26 * s(B-2) + P_13 * v(B-2)) >>> 12) + v(B-1)
 
 with s and v of negative blocks taken as zero. The two products are added
 exactly and shifted once, so the loop's product part has a single truncation.
 The loop holds one multiply-add over two register stages, and v(B-1) enters in
 the second.
+
+The state is not saturated, and its bound in the number formats keeps it
+within 19 bits. The loop carries even and odd blocks in two separate chains,
+so a saturated state would let them decay apart, and the tail would jump at
+every block boundary.
 
 Group values.
 
@@ -268,7 +284,7 @@ step reads the table that is active at that advance:
        v(B - 2); for the adaptation, the block's regressor-valid flag and the
        sign of this table's T_0
    * - B - 4
-     - w_B and v(B) complete; s(B) = sat16(product part + v(B - 1))
+     - w_B and v(B) complete; s(B) = product part + v(B - 1)
    * - B - 3
      - products (P_(j+1) * s(B)) >>> 12
    * - B - 2

@@ -196,12 +196,18 @@ Runs
        the second segment pauses after 20 blocks to check it again.
    * - saturation
      - ``+test=saturation``
-     - Clean lanes with two sections each at one delay and zero decay, so
-       their correction is pure error and every gain count moves one way:
-       +32,767 for the negative gains of the even lanes and -32,768 for the
-       positive gains of the odd lanes, both reached within the 2^10-block
-       period. The step at block 1,027 and the new tables, bit-exact. The
-       third section of each lane is disabled and must add exactly zero.
+     - Lanes 0 to 5 are clean lanes with two sections each at one delay and
+       zero decay, so their correction is pure error and every gain count
+       moves one way: +32,767 for the negative gains of the even lanes and
+       -32,768 for the positive gains of the odd lanes, both reached within
+       the 2^10-block period. The step at block 1,027 and the new tables,
+       bit-exact. The third section of each of these lanes is disabled and
+       must add exactly zero. Lanes 6 and 7 take the case of finding R4
+       with adaptation off, at g = 511 and -511 and a = 4,064 (two sections
+       on lane 7). After 15 blocks of +3 or -3 decisions the group sums are
+       zero. The state rises to about 196,000 with the correction at its
+       limit, and the decay that follows shows in about 19 blocks of
+       outputs, bit-exact. A state saturated at 16 bits changes them.
    * - scan
      - ``+test=scan +case=restart``
      - Test mode with ``scan_en`` low, the design on ``scan_clk`` alone. AHB
@@ -270,6 +276,10 @@ Design review findings
      - A gain written from -11 to +11 whose step only the blocks copied
        after the swap decide. The setup gains written through zero from the
        reset gain, bit-exact.
+   * - R4
+     - saturation
+     - Lanes 6 and 7 at g = +-511 and a = 4,064 after a burst of +-3
+       decisions, the state near its bound and its decay bit-exact.
    * - L5
      - reset_core, history, scan
      - 64 blocks after a mid-traffic core reset bit-exact, fill counter zero
@@ -334,9 +344,10 @@ Not covered
   write only with the traffic paused.
 - ``SEC_STATUS[0]`` while the powers unit works. We only check that it is
   clear 70 blocks after the last change of the table's parameters.
-- Arithmetic corners beyond the vectors, such as a saturated section state.
-  These rest on the model's self-test and its agreement with the RTL on the
-  vectors. Saturated adaptation counts are covered by ``saturation``.
+- Arithmetic corners beyond the vectors. These rest on the model's
+  self-test and its agreement with the RTL on the vectors. Saturated
+  adaptation counts and a state near its bound are covered by
+  ``saturation``.
 
 Simulation time
 ---------------
@@ -394,16 +405,16 @@ other load of the machine.
      - 15.7 us
      - 1.7 s
    * - saturation
-     - 11,138
-     - 10.9 us
+     - 10,893
+     - 10.7 us
      - 1.7 s
    * - scan
      - 7,120
      - 71.2 us
      - 0.9 s
    * - total
-     - 184,897
-     - 245.3 us
+     - 184,652
+     - 245.1 us
      - 24.8 s
 
 All runs together stay within the specification's 40 s. The ``scan`` run

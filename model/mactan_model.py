@@ -15,6 +15,8 @@ TRACK_RANGE = 25
 FEED_DELAY_MAX = 3137
 DECAY_BOUND = 4064
 GAIN_LIMIT = 511
+STATE_WIDTH = 19
+CORRECTION_WIDTH = 10
 POWERS_STEPS = 39
 # a capture advance, then the 39 steps
 POWERS_LATENCY = POWERS_STEPS + 1
@@ -383,7 +385,9 @@ class Section:
         self.s3_valid, self.s3_gain = self.s2_valid, self.s2_gain
 
         # STAGE 2 (block X + 4): w_B complete, v(B), s(B)
-        self.s2_state = sat(self.s1_loop + value, 16)
+        # Decision: no saturation. The plan's bound keeps s within
+        # STATE_WIDTH bits for every table and input.
+        self.s2_state = self.s1_loop + value
         self.s2_value = self.s1_sums[12]
         self.s2_sums = self.s1_sums
         self.s2_taps = self.s1_taps
@@ -596,7 +600,7 @@ class Lane:
             if section.enable:
                 for j in range(GROUPS):
                     totals[j] += section.s4_values[j]
-        self.correction = [sat((total + 32) >> 6, 10) for total in totals]
+        self.correction = [sat((total + 32) >> 6, CORRECTION_WIDTH) for total in totals]
 
         # SECTIONS
         # No block is copied and none written at the first advance after

@@ -23,7 +23,7 @@ package mactan_pkg;
   localparam int POWER_WIDTH = 12;
   localparam int TERM_WIDTH = 14;
   localparam int SUM_WIDTH = 18;
-  localparam int STATE_WIDTH = 16;
+  localparam int STATE_WIDTH = 19;
   localparam int VALUE_WIDTH = 19;
   localparam int CORRECTION_WIDTH = 10;
   localparam int DELAY_WIDTH = 12;

@@ -41,7 +41,7 @@ module section
   logic [GROUPS-1:1][TABLE_WIDTH-1:0] term;
   logic [GROUPS-1:0][SUM_WIDTH-1:0] sum;
   logic signed [STATE_WIDTH-1:0] state;
-  logic [GROUPS-1:0][SUM_WIDTH-1:0] group_value;
+  logic [GROUPS-1:0][VALUE_WIDTH-1:0] group_value;
   logic [GROUPS-1:0] value_negative;
   logic gain_up;
   logic gain_down;
@@ -171,8 +171,8 @@ module section
   end
 
   for (genvar j = 0; j < GROUPS; j++) begin : g_value
-    assign value_negative[j] = group_value[j][SUM_WIDTH-1];
-    assign value[VALUE_WIDTH*j+:VALUE_WIDTH] = value_enable ? VALUE_WIDTH'($signed(group_value[j])) : '0;
+    assign value_negative[j] = group_value[j][VALUE_WIDTH-1];
+    assign value[VALUE_WIDTH*j+:VALUE_WIDTH] = value_enable ? group_value[j] : '0;
   end
 
 endmodule

@@ -1,4 +1,4 @@
-// Two-block state loop: product part in carry-save form at B - 5, saturated state s(B) at B - 4.
+// Two-block state loop: product part in carry-save form at B - 5, state s(B) at B - 4.
 module section_loop
   import mactan_pkg::*;
 (
@@ -10,13 +10,12 @@ module section_loop
   output logic signed [STATE_WIDTH-1:0]  state
 );
 
-  // With any 18-bit v, (P_26 s + P_13 v) >>> 12 stays below 2^15 + 2^17 in
-  // size and s(B) before saturation below 2^19, so both products are formed
-  // modulo 2^32 and only bits 31:12 of the two carry-save rows are kept. The
-  // carry out of the low 12 bits is the one bit of the floor that the rows
-  // do not hold.
-  localparam int TOTAL_WIDTH = SUM_WIDTH + 2;
-  localparam int PRODUCT_WIDTH = POWER_WIDTH + TOTAL_WIDTH;
+  // The plan bounds s(B) below 2^18 in size, so the loop is exact modulo
+  // 2^STATE_WIDTH and never saturates. Both products are formed modulo
+  // 2^31 and only bits 30:12 of the two carry-save rows are kept. The carry
+  // out of the low 12 bits is the one bit of the floor that the rows do not
+  // hold.
+  localparam int PRODUCT_WIDTH = POWER_WIDTH + STATE_WIDTH;
   localparam int DIGITS = POWER_WIDTH / 2 + 1;
   localparam int ROWS = 2 * DIGITS;
 
@@ -113,8 +112,8 @@ module section_loop
   // PRODUCT PART, B - 5
   logic low_carry;
   logic [POWER_WIDTH-1:0] unused_fraction;
-  logic [TOTAL_WIDTH-1:0] part_sum;
-  logic [TOTAL_WIDTH-1:0] part_carry;
+  logic [STATE_WIDTH-1:0] part_sum;
+  logic [STATE_WIDTH-1:0] part_carry;
   logic part_low_carry;
 
   assign {low_carry, unused_fraction} = (POWER_WIDTH + 1)'(result_sum[POWER_WIDTH-1:0])
@@ -133,20 +132,11 @@ module section_loop
   end
 
   // STATE, B - 4
-  // The sum is exact modulo 2^20, which holds every unsaturated value.
-  logic signed [TOTAL_WIDTH-1:0] total;
-
-  assign total = part_sum + part_carry + TOTAL_WIDTH'(block_sum) + TOTAL_WIDTH'(part_low_carry);
-
   always_ff @(posedge block_clock) begin
     if (!live) begin
       state <= '0;
-    end else if (total[TOTAL_WIDTH-1:STATE_WIDTH-1] == '0 || total[TOTAL_WIDTH-1:STATE_WIDTH-1] == '1) begin
-      state <= total[STATE_WIDTH-1:0];
-    end else if (total[TOTAL_WIDTH-1]) begin
-      state <= STATE_WIDTH'(-(2 ** (STATE_WIDTH - 1)));
     end else begin
-      state <= STATE_WIDTH'(2 ** (STATE_WIDTH - 1) - 1);
+      state <= part_sum + part_carry + STATE_WIDTH'(block_sum) + STATE_WIDTH'(part_low_carry);
     end
   end
 

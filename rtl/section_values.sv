@@ -7,15 +7,15 @@ module section_values
   input  logic [GROUPS:1][POWER_WIDTH-1:0]        power,
   input  logic signed [STATE_WIDTH-1:0]           state,
   input  logic [GROUPS-1:0][SUM_WIDTH-1:0]        sum,
-  output logic [GROUPS-1:0][SUM_WIDTH-1:0]        value
+  output logic [GROUPS-1:0][VALUE_WIDTH-1:0]      value
 );
 
   // ((P_(j+1) s(B)) >>> 12) + w_B[j] equals (P_(j+1) s(B) + w_B[j] 2^12) >>> 12,
-  // so the sum enters the product's carry-save tree as one more row. The size
-  // of t_B stays below 2^15 + 13 * 6 * 1022, which SUM_WIDTH bits hold, so the
-  // rows are formed modulo 2^30 and only their bits 29:12 are kept, with the
-  // carry out of the low 12 bits.
-  localparam int PRODUCT_WIDTH = POWER_WIDTH + SUM_WIDTH;
+  // so the sum enters the product's carry-save tree as one more row. The plan
+  // bounds t_B below 2^18 in size, as it does s(B), so the rows are formed
+  // modulo 2^31 and only their bits 30:12 are kept, with the carry out of the
+  // low 12 bits.
+  localparam int PRODUCT_WIDTH = POWER_WIDTH + VALUE_WIDTH;
   localparam int DIGITS = POWER_WIDTH / 2 + 1;
   localparam int ROWS = DIGITS + 1;
 
@@ -69,8 +69,8 @@ module section_values
 
   assign state_operand = PRODUCT_WIDTH'(state);
 
-  logic [GROUPS-1:0][SUM_WIDTH-1:0] part_sum;
-  logic [GROUPS-1:0][SUM_WIDTH-1:0] part_carry;
+  logic [GROUPS-1:0][VALUE_WIDTH-1:0] part_sum;
+  logic [GROUPS-1:0][VALUE_WIDTH-1:0] part_carry;
   logic [GROUPS-1:0] part_low_carry;
 
   for (genvar j = 0; j < GROUPS; j++) begin : g_group
@@ -81,7 +81,7 @@ module section_values
     for (genvar d = 0; d < DIGITS; d++) begin : g_digit
       assign booth[d] = booth_row(power[j+1], state_operand, d);
     end
-    assign booth[DIGITS] = {sum[j], POWER_WIDTH'(0)};
+    assign booth[DIGITS] = {VALUE_WIDTH'($signed(sum[j])), POWER_WIDTH'(0)};
 
     // CARRY-SAVE TREE
     for (genvar l = 0; l < LEVELS; l++) begin : g_level
@@ -116,8 +116,8 @@ module section_values
     // PRODUCT ROWS, B - 3
     logic low_carry;
     logic [POWER_WIDTH-1:0] unused_fraction;
-    logic [SUM_WIDTH-1:0] kept_sum;
-    logic [SUM_WIDTH-1:0] kept_carry;
+    logic [VALUE_WIDTH-1:0] kept_sum;
+    logic [VALUE_WIDTH-1:0] kept_carry;
     logic kept_low_carry;
 
     assign {low_carry, unused_fraction} = (POWER_WIDTH + 1)'(result_sum[POWER_WIDTH-1:0])
@@ -143,7 +143,7 @@ module section_values
   // VALUES, B - 2
   always_ff @(posedge block_clock) begin
     for (int j = 0; j < GROUPS; j++) begin
-      value[j] <= live ? part_sum[j] + part_carry[j] + SUM_WIDTH'(part_low_carry[j]) : '0;
+      value[j] <= live ? part_sum[j] + part_carry[j] + VALUE_WIDTH'(part_low_carry[j]) : '0;
     end
   end
 

@@ -410,18 +410,30 @@ def case_history(sections):
 
 
 def case_saturation(sections):
-    """Clean lanes without tails and two sections per lane at one delay with
-    the decay at zero, so their correction is pure error: every symbol whose
-    group sum is not zero counts towards a smaller gain magnitude. A period of
-    2^10 blocks takes the gain count of every section past its 16-bit limit,
-    +32,767 for the negative gains of the even lanes and -32,768 for the
-    positive gains of the odd lanes, and the step at block 1,027 shows in
-    the last 30 outputs. The third section of each lane stays disabled and
-    must add exactly zero to the others' values."""
+    """Lanes 0 to 5 are clean lanes without tails and two sections per lane
+    at one delay with the decay at zero, so their correction is pure error:
+    every symbol whose group sum is not zero counts towards a smaller gain
+    magnitude. A period of 2^10 blocks takes the gain count of every section
+    past its 16-bit limit, +32,767 for the negative gains of the even lanes
+    and -32,768 for the positive gains of the odd lanes, and the step at
+    block 1,027 shows in the last 30 outputs. The third section of each of
+    these lanes stays disabled and must add exactly zero to the others'
+    values.
+
+    Lanes 6 and 7 take finding R4 with adaptation off: g = 511 and -511 at
+    a = 4,064, blocks 0 to 14 at +3 and -3 decisions and alternating +1 and
+    -1 after them, whose group sums are zero. Lane 7 adds a second section
+    with the same parameters. The burst reaches the correction at block 61
+    (D = 3,200) and 57 (D = 3,001) and lifts the state to about 196,000
+    while the correction holds at its limit. The decay then shows in about
+    19 blocks of outputs, from block 79 and 77, with no jump at the block
+    boundaries. The decisions taken with the tail in the correction return
+    to the loop later, so lane 6 swings between both bounds of the state
+    and lane 7 stays near its positive bound."""
     blocks = 1100
     inputs = []
     setup = []
-    for lane in range(LANES):
+    for lane in range(LANES - 2):
         inputs.append(channel(9000 + lane, blocks, []))
         setup.append((lane_address(lane, mm.LANE_CTRL), 0x10A))
         disabled = (lane + 2) % sections
@@ -431,6 +443,14 @@ def case_saturation(sections):
                 setup += section_setup(lane, s, 700 + 100 * lane, gain=gain, control=0x30C)
             else:
                 setup += section_setup(lane, s, 700 + 100 * lane, gain=gain, control=0x30D)
+    for lane, delay, gain, level, used in ((LANES - 2, 3200, 511, 3, [0]),
+                                            (LANES - 1, 3001, -511, -3, [0, sections - 1])):
+        burst = [[32 * level] * mm.SYMBOLS for _ in range(15)]
+        rest = [[32 if k % 2 == 0 else -32 for k in range(mm.SYMBOLS)] for _ in range(blocks - 15)]
+        inputs.append(burst + rest)
+        setup.append((lane_address(lane, mm.LANE_CTRL), 0x00A))
+        for s in used:
+            setup += section_setup(lane, s, delay, mm.DECAY_BOUND, gain)
     return Case("saturation", blocks, inputs, setup)
 
 

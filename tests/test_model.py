@@ -179,7 +179,7 @@ def plain_lane(samples, settings, latency, loop, adapt=None):
             sums = [sum(groups[k] * terms[j - k] for k in range(j + 1)) for j in range(mm.GROUPS)]
             value[s][block] = sums[12]
             product = loop(powers[26], state[s].get(block - 2, 0), powers[13], value[s].get(block - 2, 0))
-            state[s][block] = mm.sat(product + value[s].get(block - 1, 0), 16)
+            state[s][block] = product + value[s].get(block - 1, 0)
             powers3, _, _ = table_at(s, block - 3)
             values = [((powers3[j + 1] * state[s][block]) >> 12) + sums[j] for j in range(mm.GROUPS)]
             for j in range(mm.GROUPS):
@@ -724,6 +724,110 @@ def check_correlator(correlator_type):
     return f"peak {correlator.counters[0]} at Dc, {correlator.counters[63]} at Dc + 63"
 
 
+# STATE RANGE
+
+class SaturatingStateSection(mm.Section):
+    """The state saturated at 16 bits, as before finding R4."""
+
+    def advance_pipeline(self, table, taps):
+        super().advance_pipeline(table, taps)
+        self.s2_state = mm.sat(self.s2_state, 16)
+
+
+def state_bound(gain, decay):
+    """The plan's bound on |s| and |t_B[j]| for a table: every group sum
+    at +-6 and every term at most |T_0|, with one floor per loop step."""
+    powers = mm.Table.build(gain, decay).powers
+    largest_sum = 6 * 2 * abs(gain)
+    half, whole = powers[13] / 4096, powers[26] / 4096
+    state = ((1 + half) * mm.GROUPS * largest_sum + 1) / (1 - whole)
+    value = max(powers[j + 1] / 4096 * state + (j + 1) * largest_sum + 1 for j in range(mm.GROUPS))
+    return state, value
+
+
+def burst_lane(section_type, delay, gain, level, blocks):
+    """Section 0 at a_max, 15 blocks of decisions at one level, then
+    alternating +-1 decisions, whose group sums are zero. At a delay of 57
+    blocks or more the burst reaches the loop before any decision taken
+    with the tail in the correction."""
+    lane = mm.Lane(4, section_type=section_type)
+    lane.write(mm.SEC_BASE + mm.SEC_DELAY, delay)
+    lane.write(mm.SEC_BASE + mm.SEC_DECAY, mm.DECAY_BOUND)
+    lane.write(mm.SEC_BASE + mm.SEC_GAIN, gain & 0xFFFFFFFF)
+    lane.write(mm.SEC_BASE + mm.SEC_CTRL, 0x101)
+    section = lane.sections[0]
+    decisions = []
+    states = {}
+    values = {}
+    corrections = {}
+    for block in range(blocks):
+        if block < 15:
+            samples = [32 * level] * mm.SYMBOLS
+        else:
+            samples = [32 if k % 2 == 0 else -32 for k in range(mm.SYMBOLS)]
+        lane.step(samples)
+        decisions += lane.decision_register
+        states[block + 4] = section.s2_state
+        values[block + 2] = list(section.s4_values)
+        corrections[block + 1] = list(lane.correction)
+    return decisions, states, values, corrections
+
+
+def check_state_range(section_type):
+    """Finding R4: g = +-511, a = 4,064 and 15 blocks of +3 or -3
+    decisions. The state must pass 32,768 in size and stay within the
+    plan's bound, the correction holds at its limit meanwhile, and once the
+    group sums are zero every step from one group to the next, across a
+    block boundary too, falls by P_1 / 4096 to within 1/256 of the value."""
+    limit = 1 << (mm.STATE_WIDTH - 1)
+    for delay, gain, level in ((3200, 511, 3), (3200, -511, 3), (3001, 511, -3)):
+        decisions, states, values, corrections = burst_lane(section_type, delay, gain, level, 122)
+        factor = mm.Table.build(gain, mm.DECAY_BOUND).powers[1]
+
+        def quiet(block):
+            first = mm.SYMBOLS * block - delay
+            return all(sum(decisions[first + 4 * j + q] for q in range(4)) == 0
+                       for j in range(mm.GROUPS))
+
+        boundaries = 0
+        for block in range(70, 121):
+            if not (quiet(block) and quiet(block + 1)):
+                continue
+            run = values[block] + values[block + 1][:1]
+            for j in range(mm.GROUPS):
+                if abs(run[j]) < 4096:
+                    continue
+                step = run[j + 1] - factor * run[j] / 4096
+                place = "block boundary" if j == mm.GROUPS - 1 else f"group {j}"
+                assert abs(step) <= abs(run[j]) / 256, \
+                    f"D {delay} g {gain}: block {block} {place} steps {step / 64:+.1f} LSB off the decay"
+                boundaries += j == mm.GROUPS - 1
+        assert boundaries >= 5, f"D {delay} g {gain}: only {boundaries} block boundaries checked"
+        state_limit, _ = state_bound(gain, mm.DECAY_BOUND)
+        largest = max(abs(s) for s in states.values())
+        assert 32768 < largest <= state_limit < limit, \
+            f"D {delay} g {gain}: largest state {largest}, bound {state_limit:.0f}"
+        full = [block for block in corrections if abs(states.get(block + 1, 0)) > 32768
+                and all(abs(c) >= 511 for c in corrections[block])]
+        assert full, f"D {delay} g {gain}: correction not saturated while the state is above 32,768"
+    # constant +-3 decisions at both gains: the loop's fixed point
+    worst_state = worst_value = 0
+    for gain in (511, -511):
+        state_limit, value_limit = state_bound(gain, mm.DECAY_BOUND)
+        section = section_type(0)
+        table = mm.Table.build(gain, mm.DECAY_BOUND)
+        for level in (3, -3):
+            section.clear_pipeline()
+            taps = mm.Taps([level] * mm.TAPS, [True] * mm.TAPS)
+            for _ in range(400):
+                section.advance_pipeline(table, taps)
+                worst_state = max(worst_state, abs(section.s2_state))
+                worst_value = max(worst_value, max(abs(t) for t in section.s4_values))
+            assert worst_state <= state_limit and worst_value <= value_limit < limit, \
+                f"g {gain} level {level}: state {worst_state}, value {worst_value}"
+    return f"largest state {largest}, fixed point {worst_state} within {limit - 1}"
+
+
 # LIMITER
 
 LIMITER_CASES = [
@@ -790,6 +894,8 @@ CHECKS = [
      [("anchor change keeps the written flags", (KeepFlagsSection,))]),
     ("correlator counting", check_correlator, (mm.Correlator,),
      [("no previous feed words", (CurrentWordCorrelator,))]),
+    ("state range without saturation (R4)", check_state_range, (mm.Section,),
+     [("state saturated at 16 bits", (SaturatingStateSection,))]),
     ("limiter", check_limiter, (LIMITER_CASES,),
      [("wrong expected gain", (LIMITER_CASES[:3] + [(mm.SEC_BASE + mm.SEC_GAIN, 0x3FF, 0xFFFFFFFF)],))]),
 ]
