@@ -139,7 +139,8 @@ Runs
        keep working, blocks sent during the reset are dropped. The first
        core-side access after ``STATUS[0]`` rises, fill counters and parameters
        at their reset values, then setup again and the 64 blocks from the
-       resume block bit-exact against the model started fresh.
+       resume block bit-exact against the model started fresh. Then the
+       history check below.
    * - reset_ahb
      - ``+test=reset_ahb +seed=5``
      - ``hresetn`` alone for its minimum 2 cycles, started in every hclk cycle
@@ -172,7 +173,10 @@ Runs
    * - correlator
      - ``+test=correlator``
      - Reflections at Dc and Dc + 63 on the selected lane, all 64 counters
-       against the model.
+       against the model. Adaptation is off on every lane, and lane 0 has all
+       its sections at 468 UI. The bench writes their ``SEC_DELAY`` again with
+       468 while the blocks run without gaps, at least twice per section, and
+       the outputs must stay those of the model without the writes.
    * - correlator_change
      - ``+test=correlator_change``
      - Traffic paused before block 256, the correlator's lane and phase
@@ -220,6 +224,53 @@ Runs
        history before the reset makes it nonzero and moves ``SEC_DELAY``,
        which the final reads check. Then the release check without the
        synchronizer.
+
+History after a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``reset_core`` run ends with a check of the history's written flags. A
+core reset clears them, and no tail starts earlier than 468 UI, 9 blocks after
+its decision, so blocks 0 to 8 after a reset reach no written decision and
+never count in the adaptation (regressor-valid flag).
+
+- A clean core reset disables every section. All lanes then take 68 to 83
+  blocks of samples at +96, so every word of the history and of each window
+  holds +3 decisions, and every output equals its input.
+- A second core reset follows with no block in flight. With traffic running
+  the first reset edge is also an advance, which opens every clock gate of
+  the correction path anyway, so only this case depends on the reset term of
+  the gate enables (finding L5).
+- The bench sets ``LANE_CTRL`` to 0x107 and every ``SEC_CTRL`` to 0x10D, so
+  every section adapts its gain alone from its reset gain of 1 and decay of
+  0, with a period of 128 blocks.
+- It sends 132 blocks of decisions at +-1 with errors of +-3. Up to block 8
+  every error is +3, and from block 9 on each group holds two errors of each
+  sign. Then it reads ``SEC_GAIN`` of every section and ``LANE_STATUS``.
+
+Every block that counts adds a gain count of zero, so the first period ends
+with a zero count and the gain must read 1 after the step at block 131. A
+block from 0 to 8 counted with stale taps would see a positive value in
+every group, since a +3 group sums to 6, and would add 52, which steps the
+gain to 3. This holds for a single stale stream. At gain 1 and decay 0 the
+three sections add at most 12/64 LSB to a group, so the correction stays
+zero and every output must equal its input. The model's self-test holds the
+same case, and a model lane that keeps its fill through the reset fails it.
+
+Delay written again
+~~~~~~~~~~~~~~~~~~~
+
+Every write of ``SEC_DELAY`` anchors the stream again, even with the same
+value, and the reads in the three clk cycles after the register changes
+still use the previous delay and anchor. The bench cannot place a write on a
+known block, so the ``correlator`` run writes a value whose every outcome is
+known. At 468 UI the anchor is 9 and the 52 centre symbols of block B all lie
+in the newest window word, block B - 9. A new anchor only marks the two
+previous words unwritten, which the correction does not use, and with
+adaptation off the early and late taps and the restart of the counts change
+nothing. So each write must leave every output as it was, and a read in the
+three cycles after a write that took another delay or anchor changes the
+block's group sums. The model's self-test confirms that such writes change
+no output at 468 UI and do change some at 520 UI.
 
 Design review findings
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -284,8 +335,9 @@ Design review findings
      - reset_core, history, scan
      - 64 blocks after a mid-traffic core reset bit-exact, fill counter zero
        after the reset. A reset with no block in flight must still clear the
-       window flags of every stream, which the zero delay count of the
-       ``restart`` vectors shows.
+       window flags of every stream. The ``reset_core`` history check shows
+       it in the gain counts after a reset over history at +3, and the
+       ``restart`` vectors show it in the delay count.
    * - B1, B2, B3
      - none
      - Budget findings. The synthesis, timing and utilization records cover
@@ -338,10 +390,12 @@ Not covered
   reset, with its delay frozen, so no run shows the delay count of the first
   blocks after such an enable.
 - Requests that meet on a given clk cycle: a write and an adaptation step of
-  the same parameter, a read in the cycle of a step, a ``SEC_DELAY`` write
-  between the read and the slice of a block, a counter read in the cycle of a
-  correlator restart. The bench cannot see the internal cycle, and the vectors
-  write only with the traffic paused.
+  the same parameter, a read in the cycle of a step, a ``SEC_DELAY`` write of
+  a new value between the read and the slice of a block, a counter read in
+  the cycle of a correlator restart. The bench cannot see the internal cycle,
+  and the vectors write only with the traffic paused. The one exception is
+  the rewrite of 468 UI in the ``correlator`` run, whose outputs do not
+  depend on the cycle.
 - ``SEC_STATUS[0]`` while the powers unit works. We only check that it is
   clear 70 blocks after the last change of the table's parameters.
 - Arithmetic corners beyond the vectors. These rest on the model's
@@ -367,59 +421,61 @@ other load of the machine.
    * - workload
      - 12,127
      - 11.9 us
-     - 1.9 s
+     - 0.7 s
    * - gaps
      - 12,830
      - 12.6 us
-     - 1.9 s
+     - 0.7 s
    * - registers
      - 27,432
      - 26.9 us
-     - 2.7 s
+     - 0.7 s
    * - reset_core
-     - 16,349
-     - 16.0 us
-     - 1.7 s
+     - 19,046
+     - 18.6 us
+     - 0.6 s
    * - reset_ahb
      - 15,850
      - 15.5 us
-     - 1.9 s
+     - 0.5 s
    * - reset_both
      - 24,780
      - 24.3 us
-     - 2.7 s
+     - 1.0 s
    * - adapt
      - 16,345
      - 16.0 us
-     - 4.5 s
+     - 1.5 s
    * - correlator
-     - 12,601
-     - 12.3 us
-     - 1.5 s
+     - 14,232
+     - 13.9 us
+     - 0.4 s
    * - correlator_change
-     - 12,270
-     - 12.0 us
-     - 1.5 s
+     - 11,980
+     - 11.7 us
+     - 0.4 s
    * - history
      - 16,055
      - 15.7 us
-     - 1.7 s
+     - 0.5 s
    * - saturation
      - 10,893
      - 10.7 us
-     - 1.7 s
+     - 0.6 s
    * - scan
      - 7,120
      - 71.2 us
-     - 0.9 s
+     - 0.3 s
    * - total
-     - 184,652
-     - 245.1 us
-     - 24.8 s
+     - 188,690
+     - 249.0 us
+     - 8.0 s
 
-All runs together stay within the specification's 40 s. The ``scan`` run
-simulates ten times as long per cycle, since ``scan_clk`` runs at 10 ns. The model runs at
-about 8,300 clk cycles per second.
+All runs together stay well within the specification's 40 s. The CPU times
+above were measured in one session. An earlier session read up to three times
+as much for the same runs, so they vary with the other load of the machine.
+The ``scan`` run simulates ten times as long per cycle, since ``scan_clk``
+runs at 10 ns. The model runs at about 8,300 clk cycles per second.
 
 The seven levels of the realignment shifter are written as whole-vector
 shifts, one per level, with the largest step first. Verilator evaluates each

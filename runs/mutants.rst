@@ -93,3 +93,101 @@ On commit 4b37224:
   any read), the final decay sign while adaptation is off, and the delay hold
   register in the 3 cycles after a ``SEC_DELAY`` write with traffic running,
   where the bench cannot place a write on a known block.
+
+Checks for the survivors
+------------------------
+
+We answered two of the survivors above with checks written from the plan
+and the interface note (verification plan, sections "History after a core
+reset" and "Delay written again"). The RTL and the draw are unchanged.
+
+The stream clock gate of finding L5 now fails the ``reset_core`` run. The
+run ends with history at +3 decisions everywhere, a core reset with no block
+in flight, and every section adapting its gain from the reset gain over 132
+blocks whose errors balance in every group that may count. The gain must not
+step at the end of the first period, and a block counted with stale taps
+steps it. Our first version checked the correction of blocks 0 to 8 instead.
+It caught the mutation in every stream but not the draw's, which holds one
+stream of one lane, since a single section at gain 1 adds only 12/64 LSB. A
+version with the reset in mid-traffic also passed on the mutant. There the
+first reset edge is also an advance, so the gate opens for it whatever its
+reset term.
+
+The delay hold register now fails the ``correlator`` run. Lane 0 has all its
+sections at 468 UI with adaptation off, and the bench writes the same delay
+again while the blocks run. At 468 UI a new anchor changes nothing that the
+correction reads, so any read in the three cycles after a write that takes
+another delay or anchor shows in the outputs.
+
+We applied each mutation by hand to a copy of the RTL in a scratch checkout
+and built the bench with the sign-off command's Verilator options. The RTL
+of the project stayed unchanged. Like the draw, each copy holds the mutation
+in one stream, of one lane for the gate and of every lane for the delay
+hold, whose draw is at the lane level:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Run
+     - Bench before
+     - Bench after
+   * - Stream gate ``advance | ~rst_n`` with the reset term at 0, lane 1
+       stream 0 (as drawn)
+     - ``reset_core +seed=5``
+     - ``BENCH PASS``
+     - ``BENCH FAIL``, lane 1 section 0 ``SEC_GAIN`` reads 3
+   * - The same in lane 0 stream 2
+     - ``reset_core +seed=5``
+     - 
+     - ``BENCH FAIL``, lane 0 section 2 ``SEC_GAIN`` reads 3
+   * - ``if (!lag)`` of stream 2 with ``lag`` stuck at 1
+     - ``correlator``
+     - ``BENCH PASS``
+     - ``BENCH FAIL``, lane 0 from block 100
+
+::
+
+   BENCH FAIL reset_core t=17593.370 ns: NONSEQ  read 0x1130 size 2 (command 487): read 0x00000003, expected 0x00000001 (mask 0xffffffff)
+   BENCH FAIL correlator t=5044.246 ns: lane 0 block 100 (segment 1): 52 symbols differ, first symbol 0 got -36 expected -46
+
+The sign-off command's mutant checks, from the same scratch checkout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Bench
+     - Draw over all modules
+     - Control logic
+   * - ``mactan``
+     - check on the correction of blocks 0 to 8
+     - 26 of 30, the stream gate of lane 1 stream 0 survives
+     - 20 of 20
+   * - ``mactan``
+     - final, gain count after the reset
+     - 27 of 30, the stream gate caught by ``reset_core``
+     - 20 of 20
+   * - ``mactan_lane``
+     - check on the correction of blocks 0 to 8
+     - 29 of 30
+     - 19 of 20, the delay hold caught by ``correlator``, one set aside
+   * - ``mactan_lane``
+     - final
+     - 29 of 30
+     - 19 of 20, the delay hold caught by ``correlator``, one set aside
+
+The top's survivors left are the decay term bit and the gain step mask bit
+of the adaptation, and the clock gate's test enable, as above. In the lane
+the correlator stream's anchor flag survives, and the final decay sign while
+adaptation is off. The powers unit's fill gate was set aside by rule.
+
+The two other lane survivors get no check, since we find no output that
+either can change. The powers unit's fill gate at a restart shifts the power
+register once more, and the restarted computation then fills all 13 places
+of that register before the swap reads any of them. The sign-off command now
+sets it aside by rule. The final decay sign while adaptation is off is
+loaded again at the advance that marks the next step pending, so a stale
+sign never reaches a step. It still survives, as the proof does not finish
+within its time limit. The correlator stream's anchor flag stays as
+described above.

@@ -16,6 +16,8 @@ module mactan_tb;
   localparam real RESET_MIN_NS = 20.0;
   localparam real WATCHDOG_NS = 400000.0;
   localparam real SCAN_PERIOD = 10.0;
+  localparam int FIRST_TAIL_BLOCK = DELAY_MIN / SYMBOLS;
+  localparam int FIRST_STEP_BLOCKS = 128 + 4;
 
   // ADDRESS MAP
   localparam logic [15:0] ID = 16'h0000;
@@ -163,6 +165,32 @@ module mactan_tb;
   function automatic logic [BITS-1:0] random_block(int stream);
     logic [BITS-1:0] block;
     for (int w = 0; w < BITS / 32; w++) block[32*w +: 32] = next_random(stream);
+    return block;
+  endfunction
+
+  // Samples 32 d + e with decisions d of +-1 and errors e of +-3, so that a
+  // correction of at most 1 LSB changes no decision and no error sign. Each
+  // group holds two errors of each sign unless the block is biased, where
+  // every error is +3.
+  function automatic logic [BITS-1:0] balanced_block(int stream, bit biased);
+    logic [BITS-1:0] block;
+    logic [3:0] negative;
+    int sample;
+    for (int j = 0; j < SYMBOLS / 4; j++) begin
+      case (random_below(stream, 6))
+        0: negative = 4'b0011;
+        1: negative = 4'b0101;
+        2: negative = 4'b0110;
+        3: negative = 4'b1001;
+        4: negative = 4'b1010;
+        default: negative = 4'b1100;
+      endcase
+      for (int q = 0; q < 4; q++) begin
+        sample = (random_below(stream, 2) == 0) ? 32 : -32;
+        sample += (negative[q] && !biased) ? -3 : 3;
+        block[8*(4*j + q) +: 8] = 8'(sample);
+      end
+    end
     return block;
   endfunction
 
@@ -353,6 +381,9 @@ module mactan_tb;
   // Idle cycles carry random data, which must not change any result.
   localparam int SOURCE_CASE = 0;
   localparam int SOURCE_SELF = 1;
+  localparam int SOURCE_LEVEL = 2;
+  localparam int SOURCE_BALANCED = 3;
+  localparam logic [7:0] LEVEL_SAMPLE = 8'd96;
   logic drive_enable = 1'b0;
   int drive_source = SOURCE_CASE;
   int drive_segment = 1;
@@ -388,6 +419,12 @@ module mactan_tb;
         drive_next[l]++;
         if (drive_source == SOURCE_SELF) begin
           block_in = random_block(LANE_RANDOM);
+          block_out = block_in;
+        end else if (drive_source == SOURCE_LEVEL) begin
+          block_in = {SYMBOLS{LEVEL_SAMPLE}};
+          block_out = block_in;
+        end else if (drive_source == SOURCE_BALANCED) begin
+          block_in = balanced_block(LANE_RANDOM, block < FIRST_TAIL_BLOCK);
           block_out = block_in;
         end else begin
           block_in = in_memory[l * MAX_BLOCKS + block];
@@ -1056,6 +1093,50 @@ module mactan_tb;
     poll_running = 1'b0;
   endtask
 
+  // SAME DELAY WRITTEN AGAIN
+  // With adaptation off, a section at 468 UI takes its correction from the
+  // newest window word alone. Writing its delay again only anchors the stream
+  // afresh and leaves the two previous words unwritten, so no output may
+  // change. The reads in the three clk cycles after each write still use the
+  // previous delay and anchor, and traffic without gaps places a block on
+  // each of them.
+  int rewrite_lane [$];
+  int rewrite_section [$];
+  logic rewrite_stop = 1'b0;
+  logic rewrite_running = 1'b0;
+  int rewrites_done = 0;
+
+  task automatic find_rewrite_targets();
+    logic [31:0] control;
+    logic [31:0] value;
+    for (int l = 0; l < LANES; l++) begin
+      ahb_read(lane_address(l, LANE_CTRL), control);
+      if (control[8]) continue;
+      for (int s = 0; s < NUM_SECTIONS; s++) begin
+        ahb_read(section_address(l, s, SEC_DELAY_WRITTEN), value);
+        if (value != 32'(DELAY_MIN)) continue;
+        ahb_read(section_address(l, s, SEC_CTRL), value);
+        if (!value[0]) continue;
+        rewrite_lane.push_back(l);
+        rewrite_section.push_back(s);
+      end
+    end
+  endtask
+
+  task automatic rewrite_delays();
+    int id;
+    rewrite_running = 1'b1;
+    while (!drive_enable && !rewrite_stop) @(posedge hclk);
+    while (!rewrite_stop) begin
+      for (int k = 0; k < rewrite_lane.size() && !rewrite_stop; k++) begin
+        id = write_word(section_address(rewrite_lane[k], rewrite_section[k], SEC_DELAY), 32'(DELAY_MIN));
+        ahb_wait(id);
+        if (traffic_running()) rewrites_done++;
+      end
+    end
+    rewrite_running = 1'b0;
+  endtask
+
   task automatic finish_case(int blocks);
     check_final();
     if (corr_count > 0) check_correlator();
@@ -1147,6 +1228,14 @@ module mactan_tb;
         poll_parameters();
       join_none
     end
+    if (test_name == "correlator") begin
+      find_rewrite_targets();
+      if (rewrite_lane.size() == 0) fail("no enabled section at 468 UI with adaptation off to write again");
+      rewrite_stop = 1'b0;
+      fork
+        rewrite_delays();
+      join_none
+    end
     if (test_name == "correlator_change") begin
       run_change_case();
       blocks_after = case_blocks;
@@ -1167,6 +1256,12 @@ module mactan_tb;
       while (poll_running) @(posedge hclk);
       $display("INFO %0d parameter polls during traffic", polls_done);
       if (polls_done == 0) fail("no parameter poll completed during the traffic");
+    end
+    if (test_name == "correlator") begin
+      rewrite_stop = 1'b1;
+      while (rewrite_running) @(posedge hclk);
+      $display("INFO %0d delay writes of %0d sections at 468 UI during the traffic", rewrites_done, rewrite_lane.size());
+      if (rewrites_done < 2 * rewrite_lane.size()) fail("fewer than two delay writes of each section during the traffic");
     end
     finish_case(blocks_after);
     if (scan_run) check_release(30);
@@ -1242,6 +1337,41 @@ module mactan_tb;
     start_traffic(SOURCE_CASE, 2, case_resume, case_blocks, 0, '1);
     wait_traffic();
     finish_case(case_blocks - case_resume);
+    check_history_cleared();
+  endtask
+
+  // After a core reset every window word is unwritten, and no tail starts
+  // earlier than 468 UI, 9 blocks after its decision, so blocks 0 to 8 after
+  // the reset never count in the adaptation. Before the reset all lanes run
+  // blocks at +96 with every section disabled, so the whole history holds +3
+  // decisions. After it every section adapts its gain alone, at its reset
+  // gain and decay, on blocks whose errors are all +3 up to block 8 and
+  // balanced within each group from block 9 on. The first period then ends
+  // with a gain count of zero and no step, while a block counted with stale
+  // taps, every group value positive, adds 52 and steps the gain to 3. At
+  // gain 1 the correction stays zero, so every output equals its input.
+  // The reset comes with no block in flight, so only the reset term of the
+  // clock gate enables lets it reach the streams (finding L5). In mid-traffic
+  // its first edge is also an advance.
+  task automatic check_history_cleared();
+    int id;
+    core_reset_pulse(minimum_reset());
+    wait_core_ready();
+    start_traffic(SOURCE_LEVEL, 4, 0, HISTORY_DEPTH + 4 + random_below(TEST_RANDOM, 16), 0, '1);
+    wait_traffic();
+    #(random_below(TEST_RANDOM, 977) / 1000.0);
+    core_reset_pulse(minimum_reset());
+    wait_core_ready();
+    for (int l = 0; l < LANES; l++) begin
+      id = write_word(lane_address(l, LANE_CTRL), 32'h107);
+      for (int s = 0; s < NUM_SECTIONS; s++) id = write_word(section_address(l, s, SEC_CTRL), 32'h10D);
+    end
+    ahb_sync();
+    start_traffic(SOURCE_BALANCED, 5, 0, FIRST_STEP_BLOCKS, 0, '1);
+    wait_traffic();
+    for (int l = 0; l < LANES; l++)
+      for (int s = 0; s < NUM_SECTIONS; s++) id = read_word(section_address(l, s, SEC_GAIN), 32'h1);
+    check_lane_status(FIRST_STEP_BLOCKS);
   endtask
 
   // RUN: RESET_AHB

@@ -284,9 +284,15 @@ def case_adapt(sections):
 
 
 def case_correlator(sections):
+    """Adaptation is off on every lane. Lane 0 has every section at 468 UI,
+    where the correction takes only the newest window word, so the bench can
+    write the same delay again while the traffic runs and every output must
+    stay as the model gives it without the writes."""
     rng = np.random.default_rng(6100)
     blocks = 300
     feed_lane, feed_delay = 5, 1000
+    rewrite_lane = 0
+    rewrite_sections = [(40, 3700), (-24, 3300), (64, 3600)]
     inputs = []
     setup = []
     for lane in range(LANES):
@@ -296,7 +302,15 @@ def case_correlator(sections):
             # sections stay disabled, so the correlator sees every tail
         else:
             tails = random_tails(rng)
-            setup += tracking_setup(rng, lane, tails, sections, adapt=False)
+            # lane 0 still draws, so that the other lanes keep their tails
+            writes = tracking_setup(rng, lane, tails, sections, adapt=False)
+            if lane == rewrite_lane:
+                tails = [(470, 1.2, 0.9), (1500, 0.5, 0.9), (2300, -0.4, 0.9), (2900, 0.3, 0.9)]
+                writes = [(lane_address(lane, mm.LANE_CTRL), 0x007)]
+                for s in range(sections):
+                    gain, decay = rewrite_sections[s % len(rewrite_sections)]
+                    writes += section_setup(lane, s, mm.DELAY_MIN, decay, gain)
+            setup += writes
         inputs.append(channel(6000 + lane, blocks, tails))
     setup += [(mm.CORR_DELAY, feed_delay), (mm.CORR_CTRL, correlator_control(feed_lane, 2, 8))]
     return Case("correlator", blocks, inputs, setup, correlator=True)

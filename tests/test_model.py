@@ -619,6 +619,83 @@ def check_unwritten(lane_type):
     return "group 0 of block 9 zero, outputs independent of stale history"
 
 
+# HISTORY CLEARED BY A CORE RESET
+
+class StaleFillLane(mm.Lane):
+    """Keeps its history fill through a core reset."""
+
+    def reset(self):
+        fill = getattr(self, "fill", 0)
+        super().reset()
+        self.fill = fill
+
+
+def balanced_block(rng, biased):
+    """Decisions of +-1 and errors of +-3, two of each sign in every group
+    unless biased, where every error is +3."""
+    samples = []
+    for _ in range(mm.GROUPS):
+        signs = [3, 3, 3, 3] if biased else rng.sample([3, 3, -3, -3], 4)
+        samples += [rng.choice((-32, 32)) + e for e in signs]
+    return samples
+
+
+def check_reset_history(lane_type):
+    """History at +3 everywhere before a clean core reset. Afterwards every
+    section adapts its gain alone at its reset parameters, on errors that
+    are all +3 up to block 8 and balanced from block 9 on. Blocks 0 to 8
+    reach no written decision and never count, so the first period ends
+    with a zero gain count, no step and every output equal to its input."""
+    lane = lane_type(3)
+    for _ in range(mm.HISTORY_DEPTH + 10):
+        lane.step([96] * mm.SYMBOLS)
+    lane.reset()
+    lane.write(mm.LANE_CTRL, 0x107)
+    for s in range(3):
+        lane.write(mm.SEC_BASE + mm.SEC_STRIDE * s + mm.SEC_CTRL, 0x10D)
+    rng = random.Random(9600)
+    first_tail = mm.DELAY_MIN // mm.SYMBOLS
+    for block in range(128 + mm.ADAPT_STAGES):
+        samples = balanced_block(rng, block < first_tail)
+        outputs = lane.step(samples)
+        assert outputs == samples, f"block {block} after the reset corrected"
+    gains = [lane.read(mm.SEC_BASE + mm.SEC_STRIDE * s + mm.SEC_GAIN) for s in range(3)]
+    assert gains == [1, 1, 1], f"gains {gains} after the first period"
+    return "no step after the first period, outputs uncorrected"
+
+
+# SAME DELAY WRITTEN AGAIN
+
+def rewrite_outputs(delay, rewrite_blocks):
+    samples = channel(9700, 160, [(delay + 2, 1.2, 0.9), (1500, 0.5, 0.9), (2300, -0.4, 0.9)])
+    lane = mm.Lane(3)
+    for s, (gain, decay) in enumerate(((40, 3700), (-24, 3300), (64, 3600))):
+        base = mm.SEC_BASE + mm.SEC_STRIDE * s
+        lane.write(base + mm.SEC_DELAY, delay)
+        lane.write(base + mm.SEC_DECAY, decay)
+        lane.write(base + mm.SEC_GAIN, gain)
+        lane.write(base + mm.SEC_CTRL, 0x101)
+    outputs = []
+    for block, block_samples in enumerate(samples):
+        if block in rewrite_blocks:
+            for s in range(3):
+                lane.write(mm.SEC_BASE + mm.SEC_STRIDE * s + mm.SEC_DELAY, delay)
+        outputs.append(lane.step(block_samples))
+    return outputs
+
+
+def check_same_delay_rewrite(delay):
+    """With adaptation off, a delay written again with its own value only
+    anchors the stream again and leaves the two previous window words
+    unwritten. At 468 UI the correction takes only the newest word, so no
+    output may change."""
+    plain = rewrite_outputs(delay, ())
+    rewritten = rewrite_outputs(delay, range(60, 160, 7))
+    changed = [block for block, (a, b) in enumerate(zip(plain, rewritten)) if a != b]
+    assert not changed, f"{len(changed)} blocks changed, first {changed[0]}"
+    return f"15 rewrites at {delay} UI, outputs unchanged"
+
+
 # DELAY WRITE BETWEEN READ AND SLICE
 
 class KeepFlagsStream(mm.Stream):
@@ -892,6 +969,10 @@ CHECKS = [
      [("every word taken as written", (AlwaysWrittenLane,))]),
     ("delay write between read and slice", check_delay_write, (mm.Section,),
      [("anchor change keeps the written flags", (KeepFlagsSection,))]),
+    ("history cleared by a core reset", check_reset_history, (mm.Lane,),
+     [("fill kept through the reset", (StaleFillLane,))]),
+    ("same delay written again at 468 UI", check_same_delay_rewrite, (mm.DELAY_MIN,),
+     [("rewritten at 520 UI", (520,))]),
     ("correlator counting", check_correlator, (mm.Correlator,),
      [("no previous feed words", (CurrentWordCorrelator,))]),
     ("state range without saturation (R4)", check_state_range, (mm.Section,),
