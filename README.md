@@ -36,6 +36,8 @@ stage reruns only when the content of its inputs changes), `make top-place`, `ma
 the top. `make lane-views` writes the lane's hand-off views from its final
 database, and `make top-views` takes the top on them to GDS and its own
 views (`make top-picture TOP_PICTURE_STAGE=6_final` draws the routed top).
+The top is finished once, taken through a hold ECO that routes every net again
+(`make top-eco`, runs/top_t5.rst) and finished a second time.
 `make lane-eco` edits the routed lane for timing and routes every net
 again (runs/lane_eco.rst), and `make lane-final` takes the result through a
 Vt swap to the final report and GDS (runs/lane_vt_swap.rst); the top's
@@ -64,15 +66,17 @@ machine's 47 GB, so that machine has 40 GB of swap besides. CI does not route.
 The design is not signed off. This revision holds the full-size RTL of both
 levels, the reference model and its vectors, the testbench, the constraints,
 the flows of both levels to GDS and hand-off views, the sign-off targets, and
-the project's own target scripts and simulations. The routed lane is run r8:
-run r6's route (RTL of commit 399ec09, runs/lane_route.rst) with the timing
-ECO and finishing stage of commit 834e255, and a whole sign-off run on it
-(runs/lane_eco.rst). The routed top is run t4, built from synthesis on the
-r8 views with the flow of commit 577a836 (runs/top_t4.rst), with a sign-off
-run of every check but drc, bench, coverage and mutants, flat timing at the
-fast corner in both modes and the slow corner in func, the routed-netlist
-simulations and our target scripts. The last whole sign-off run of the top,
-drc included, is that of run t2 (runs/top_t2.rst). Earlier figures name
+the project's own target scripts and simulations. Its RTL carries the fix of
+review finding R4 (commit 4b27fd1, a 19-bit section state), which the routed
+databases below predate. The routed lane is run r8: run r6's route (RTL of
+commit 399ec09, runs/lane_route.rst) with the timing ECO and finishing stage
+of commit 834e255, and a whole sign-off run on it (runs/lane_eco.rst). The
+routed top is run t5: run t4's database (RTL of commit af6b2cd, built from
+synthesis on the r8 views with the flow of commit 577a836, runs/top_t4.rst)
+taken through the top's hold ECO of commit f316e03, with a whole sign-off run,
+flat timing at both corners in both modes, the routed-netlist simulations and
+our target scripts (runs/top_t5.rst). The bench, coverage and mutant figures
+are of this revision's RTL and bench (commit 1f567b4). Earlier figures name
 their run.
 
 | Target | Specification | Measured | Run |
@@ -81,14 +85,14 @@ their run.
 | ECO trial clock, placed lane | 941 ps reported | WNS -41.5 ps | runs/lane_pipeline.rst |
 | Core clock, placed top at SS | 979 ps, within 5% after placement | WNS -3.2 ps (hclk +1,423 ps) | runs/top_place.rst |
 | Symbols per cycle, eight lanes | at least 416 | 416 | runs/bench.rst |
-| Bench runs | under 40 s of simulation | 12 runs, 19.5 s (399ec09) | runs/mutants.rst |
-| Mutants | 26 of 30, 14 of 20 in control logic | top 26 of 30 and 20 of 20, lane 29 of 30 and 17 of 20 (CI run of 4b37224) | runs/mutants.rst |
-| Coverage | 90% of lines and branches | top 98.1% and 96.8%, lane 99.0% and 96.8% (clean-checkout CI run of 57f6488) | runs/mutants.rst |
-| Lane cells | 26,000 planned (52,000 in the limits) | 160,521 at three sections | runs/lane_pipeline.rst |
-| Top cells, own logic | 14,000 planned (28,000 in the limits) | 17,934 at synthesis (correlator 16,016); 36,139 on the routed top, 19,110 of them timing repair buffers (run t4) | runs/top_t4.rst |
+| Bench runs | under 40 s of simulation | 12 runs, 249 us simulated, 8.0 s of CPU time (1f567b4) | doc/verification.rst |
+| Mutants | 26 of 30, 14 of 20 in control logic | top 27 of 30 and 20 of 20, lane 29 of 30 and 19 of 20 (signoff run --only of 1f567b4's RTL and bench) | runs/mutants.rst |
+| Coverage | 90% of lines and branches | top 98.7% and 97.8%, lane 99.9% and 98.4% (signoff run --only of 1f567b4's RTL and bench) | runs/mutants.rst |
+| Lane cells | 26,000 planned (52,000 in the limits) | 160,521 at three sections; three attempts leave it above 130,000, and the R4 fix adds about 6,800 | runs/lane_size.rst |
+| Top cells, own logic | 14,000 planned (28,000 in the limits) | 17,934 at synthesis (correlator 16,016); 41,733 on the routed top, 24,704 of them timing repair buffers (run t5) | runs/top_t5.rst |
 | SRAMs | 80 | 64 (8 a lane at three sections) | runs/lane_synthesis.rst |
 | Lane outline | twice as tall as wide, 52% routed | 164.2 x 324.0 um, 45.7% routed without taps, outside our 49 to 55% band (run r6) | runs/lane_route.rst |
-| Top outline, channels | about 4.5 to 1, channels at most 12 um | 1467.5 x 343.2 um, 4.28 to 1, channels 11.2 um, no cell but end caps in the channels of the routed top; our floorplan check passes all 58 checks (run t4) | runs/top_t4.rst |
+| Top outline, channels | about 4.5 to 1, channels at most 12 um | 1467.5 x 343.2 um, 4.28 to 1, channels 11.2 um, no cell but end caps in the channels of the routed top; our floorplan check passes all 58 checks (run t5) | runs/top_t5.rst |
 | Lane after clock tree and repair at SS | 979 ps (timed at 978.8) | WNS -39.1 ps, TNS -0.83 ns, hold +9.8 ps (run r6) | runs/lane_route.rst |
 | Lane after global route at SS | 979 ps (timed at 978.8) | WNS -55.6 ps, TNS -3.18 ns, hold +9.7 ps, no overflow, no slew miss (run r6) | runs/lane_route.rst |
 | Lane detailed routing | no violations | 0 after six passes, 93 min on eight threads, 47.8 GB peak (run r6); the ECO's full reroute 0 after six passes, 82 min, 47.8 GB (run r8) | runs/lane_eco.rst |
@@ -96,13 +100,13 @@ their run.
 | Lane clock tree | skew and insertion reported | SS 412.4 ps mean insertion, 67.0 ps skew; FF 257.7 ps, 54.8 ps (scripts/clock_report.tcl on run r8 with its SPEF); 10 clock pins over the 60 ps slew limit at TT, worst 71.1 ps (run r7: 27 pins, 84.5 ps) | runs/lane_eco.rst |
 | Lane IR drop, DRC, LVS | sign-off | DRC passes on 113 of 561 windows (32,237 markers in 15 rules that stock blocks break too, not judged) and LVS passes by pin tracing (signoff run of run r8); IR drop 1.22% (VDD) and 1.13% (VSS) with supplies at the M6 pins, 85.3 mW | runs/lane_eco.rst |
 | Top after global route on the routed lane's views at SS | 979 ps (timed at 978.8) | WNS -18.8 ps on lane 7's first reset stage, hold +10.0 ps at FF, no overflow (run t4) | runs/top_t4.rst |
-| Top detailed routing | no violations | 0 after five passes, 39.8 min on eight threads, 12.4 GB peak (run t4) | runs/top_t4.rst |
-| Routed top at sign-off | 979 ps, both modes, every corner | setup met in both modes at every corner (+4.4 ps at SS); hold at FF -2.8 ps in func (5 endpoints on lane 5's and lane 4's sample inputs) and -7.9 ps in shift (283 endpoints, TNS -0.21 ns); every other timed item met, no slew miss (signoff run of run t4, drc not run) | runs/top_t4.rst |
-| Top clock tree | skew and insertion reported | clk registers 1,087.6 ps mean insertion and 22.0 ps skew at SS (725.3 and 17.8 ps at FF), lane clock pins 673.4 ps with 6.6 ps spread (9.0 ps at FF), hclk 117.4 ps and 6.2 ps (scripts/clock_report.tcl on run t4) | runs/top_t4.rst |
-| Top IR drop, DRC, LVS | sign-off | IR drop 1.07% (VDD) and 1.04% (VSS) against 1.5% with 694.9 mW, LVS passes by pin tracing, since the kit has no LVS deck (run t4); DRC passed on 1,029 of 5,145 windows on run t2 and was not run on run t4 | runs/top_t4.rst |
-| Flat timing, both levels | every corner and mode | SS func setup +0.6 ps and hold +3.3 ps; FF func setup +290.2 ps, hold -8.9 ps on the sample inputs of lanes 4 to 6 (TNS -6.99 ns), about 6 ps below the lanes' view; FF shift hold -12.4 ps (TNS -15.76 ns); SS shift not run (make flat-timing on runs t4 and r8) | runs/top_t4.rst |
-| SLVT share | at most 15% (base) | 0.3% on the routed lane (560 of 171,854 cells, run r8), 0.6% on the routed top (213 of 36,139 cells, run t4), 0.3% on the chip (4,693 of 1,410,971 cells) | runs/top_t4.rst |
-| Scan shift, reset X check | every chain, no control output unknown | pass on the routed netlists: lane 8 chains of 1,642 flops (run r8), top 8 chains through the lanes and chain 8 of 1,995 flops (run t4) | runs/top_t4.rst |
+| Top detailed routing | no violations | 0 after five passes, 39.8 min on eight threads, 12.4 GB peak (run t4); the ECO's full reroute 0 after seven passes, 28.5 min, 10.5 GB (run t5) | runs/top_t5.rst |
+| Routed top at sign-off | 979 ps, both modes, every corner | every setup, hold and removal item met in both modes at SS, TT and FF after the hold ECO: setup +1.4 ps at SS, hold +8.8 ps at FF in func and +2.0 ps in shift (sample inputs +14.3 and +13.1 ps), no slew miss; SIGNOFF OPEN with 28 checks passing and levels open (whole signoff run of run t5) | runs/top_t5.rst |
+| Top clock tree | skew and insertion reported | clk registers 1,095.4 ps mean insertion and 18.8 ps skew at SS (728.9 and 15.6 ps at FF), lane clock pins 677.9 ps with 7.3 ps spread (8.7 ps at FF), hclk 116.4 ps and 5.5 ps (scripts/clock_report.tcl on run t5) | runs/top_t5.rst |
+| Top IR drop, DRC, LVS | sign-off | IR drop 1.07% (VDD) and 1.04% (VSS) against 1.5% with 698.4 mW, DRC passes on 1,029 of 5,145 windows (339,749 markers in 17 rules that stock blocks break too, not judged), LVS passes by pin tracing, since the kit has no LVS deck (run t5) | runs/top_t5.rst |
+| Flat timing, both levels | every corner and mode | SS func setup +0.6 ps and hold +3.3 ps; SS shift hold +3.3 ps; FF func setup +290.1 ps and hold +4.9 ps; FF shift hold -2.8 ps on one endpoint, `scan_in[0]` into lane 0 (make flat-timing on runs t5 and r8; run t4: FF func -8.9 ps, FF shift -12.4 ps) | runs/top_t5.rst |
+| SLVT share | at most 15% (base) | 0.3% on the routed lane (560 of 171,854 cells, run r8), 0.6% on the routed top (243 of 41,733 cells, run t5), 0.3% on the chip (4,723 of 1,416,565 cells) | runs/top_t5.rst |
+| Scan shift, reset X check | every chain, no control output unknown | pass on the routed netlists: lane 8 chains of 1,642 flops (run r8), top 8 chains through the lanes and chain 8 of 1,995 flops (run t5) | runs/top_t5.rst |
 
 Closed in this revision:
 
@@ -148,6 +152,16 @@ Closed in this revision:
   caps in the channels, so our top floorplan check passes, and a sign-off run
   without drc, bench, coverage and mutants in which every check but slack and
   levels passes (runs/top_t4.rst).
+- The hold ECO on the routed top (run t5): hold repair on the finished
+  database with its extracted parasitics, the scan paths and the sample
+  inputs' extra margin, every net routed again, and a second finish. Its
+  whole sign-off run, drc included, passes every check but levels, which
+  waits for the lane (runs/top_t5.rst).
+- Three attempts at the lane's size limit, recorded with their cause
+  (runs/lane_size.rst).
+- The fix of review finding R4 in the plan, the model, the RTL and the
+  vectors, and bench checks that catch the stream clock gate's reset term and
+  the delay hold register, two former mutant survivors.
 - Flat timing of the whole design at both corners and modes, from the top's
   and the lane's final netlists and parasitics.
 - Scan shift and four-state reset simulations of both levels on the routed
@@ -158,19 +172,15 @@ Closed in this revision:
 
 Open, each with its row in signoff/pending where the sign-off command judges it:
 
-- The routed top of run t4 misses hold at FF by 2.8 ps in func on five of
-  lane 4's and lane 5's sample inputs, where every cell left on the path is
-  RVT, and by 7.9 ps in shift on 283 endpoints (the tester's inputs into the
-  lanes and `rst_n` into the reset synchronizer). The shift-mode repair after
-  the tree worked with placement wires and a 10 ps margin, which routing used
-  up. A hold ECO on the routed top, as the lane has, is the fix.
-- Flat timing of run t4 finds the sample inputs of lanes 4 to 6 up to 8.9 ps
-  short of hold at FF in func, about 6 ps below what the lanes' FF view gives
-  the top. The 10 ps of extra hold that the lane's ECO gave these inputs does
-  not reach the top, whose repair works to the view. The top needs its own
-  margin at the lane pins, or views that carry the lane's derates.
-- Run t4 has not been through drc, bench, coverage and mutants; run t2's whole
-  run passed them on the same RTL.
+- Both routed levels predate the R4 fix (a 19-bit section state), so they
+  must be built again on this revision's RTL, the lane first and then the top
+  on its views. Their sign-off figures stand for the RTL they were built
+  from. RTL freeze is declared once that rebuild has passed its bench,
+  equivalence and timing checks.
+- Flat timing of run t5 misses hold at FF in shift by 2.8 ps on one endpoint,
+  `scan_in[0]` into lane 0, 4.8 ps below the lane's view. The ECO of run t5
+  gave its extra margin to the sample inputs only; `flow/top/eco.tcl` now
+  gives it to the scan inputs too, for the next build of the top.
 - The top cannot pass the levels check while the lane is not signed off.
 - 10 of the lane's 13,136 clock pins exceed the 60 ps slew limit at TT
   (71.1 ps). The ECO's larger SRAM leaf drivers took the worst from 84.5 ps,
@@ -179,11 +189,12 @@ Open, each with its row in signoff/pending where the sign-off command judges it:
 - The reset branch of lane 7 crosses the row in two register hops, each
   close to a full cycle at SS. Run t4 met it only after the finishing Vt
   swap (-18.8 ps at global route), so it is a weakness of the floorplan.
-- The top's power check counts each lane at run r7's 85.1 mW; run r8 reads
-  85.3 mW.
-- The look-ahead section costs about 43,000 cells, so the lane is six times
-  its planned size and the size check fails. The section arithmetic needs a
-  cheaper form and a new review, so RTL freeze is not declared.
+- The lane synthesizes to 160,521 cells at three sections, twice the size
+  check's bar of 78,000, and the R4 fix adds about 6,800. Three attempts
+  (section count, synthesis settings, restructured arithmetic) left it above
+  130,000, since the block look-ahead form at the specified four-symbol
+  resolution sets the section's size (runs/lane_size.rst). The size stays
+  open with this cause.
 - At 941 ps the placed lane misses by 41.5 ps, in the powers unit's
   multiplier, the group sums' first stage and the values into the correction
   register.
@@ -191,9 +202,10 @@ Open, each with its row in signoff/pending where the sign-off command judges it:
   points, so the lane floorplan check fails on the routed database.
 - The lane's detailed routing needs 48 GB, more than the build machine's
   memory, and runs with swap.
-- Four lane mutants and four top mutants survive within the bars; the top is
-  at its bar of 26, and the L5 reset check lost its mutant to the R1 fix
-  (runs/mutants.rst).
+- Two lane mutants and three top mutants survive within the bars: the
+  correlator stream's anchor flag and the final decay sign while adaptation
+  is off in the lane, and a decay term bit, a gain step mask bit and the
+  clock gate's test enable at the top (runs/mutants.rst).
 - The streams rely on the SRAM holding its output across idle cycles (plan,
   "Lane pipeline").
 - CI takes 30 to 80 minutes on a clean checkout against an aim of 20
