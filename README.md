@@ -88,7 +88,7 @@ their run.
 | Bench runs | under 40 s of simulation | 12 runs, 249 us simulated, 8.0 s of CPU time (1f567b4) | doc/verification.rst |
 | Mutants | 26 of 30, 14 of 20 in control logic | top 27 of 30 and 20 of 20, lane 29 of 30 and 19 of 20 (signoff run --only of 1f567b4's RTL and bench) | runs/mutants.rst |
 | Coverage | 90% of lines and branches | top 98.7% and 97.8%, lane 99.9% and 98.4% (signoff run --only of 1f567b4's RTL and bench) | runs/mutants.rst |
-| Lane cells | 26,000 planned (52,000 in the limits) | 160,521 at three sections; three attempts leave it above 130,000, and the R4 fix adds about 6,800 | runs/lane_size.rst |
+| Lane cells | 26,000 planned (52,000 in the limits) | 160,521 at three sections (runs r6 to r8); 167,226 with the R4 fix (clean-checkout CI run of e5ca593); three attempts leave it above 130,000 | runs/lane_size.rst |
 | Top cells, own logic | 14,000 planned (28,000 in the limits) | 17,934 at synthesis (correlator 16,016); 41,733 on the routed top, 24,704 of them timing repair buffers (run t5) | runs/top_t5.rst |
 | SRAMs | 80 | 64 (8 a lane at three sections) | runs/lane_synthesis.rst |
 | Lane outline | twice as tall as wide, 52% routed | 164.2 x 324.0 um, 45.7% routed without taps, outside our 49 to 55% band (run r6) | runs/lane_route.rst |
@@ -190,7 +190,7 @@ Open, each with its row in signoff/pending where the sign-off command judges it:
   close to a full cycle at SS. Run t4 met it only after the finishing Vt
   swap (-18.8 ps at global route), so it is a weakness of the floorplan.
 - The lane synthesizes to 160,521 cells at three sections, twice the size
-  check's bar of 78,000, and the R4 fix adds about 6,800. Three attempts
+  check's bar of 78,000, and 167,226 with the R4 fix. Three attempts
   (section count, synthesis settings, restructured arithmetic) left it above
   130,000, since the block look-ahead form at the specified four-symbol
   resolution sets the section's size (runs/lane_size.rst). The size stays
