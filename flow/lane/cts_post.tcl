@@ -37,13 +37,26 @@ if {[llength $leaf_drivers] == 0} {
   error "no register leaf on the ungated clock"
 }
 
+# Each SRAM gets a buffer of its own beside its clock pins, in parallel with the nearest register leaf's
+# driver. Hung on a register leaf directly, the pins' 50 fF and the wire to them set the worst clock slew
+# of the lane (80 to 89 ps at SS in run r8, after the leaf drivers were upsized).
+set ram_pins {}
 foreach entry $::lane_ram_clock_pins {
   lassign $entry inst_name term_name
-  set iterm [[$block findInst $inst_name] findITerm $term_name]
-  set pin_box [$iterm getBBox]
-  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  set best_net ""
+  dict lappend ram_pins $inst_name $term_name
+}
+set buffer_master [[ord::get_db] findMaster $::env(CTS_BUF_LIST)]
+set buffer_index 0
+dict for {inst_name term_names} $ram_pins {
+  set inst [$block findInst $inst_name]
+  set pin_x 0
+  set pin_y 0
+  foreach term_name $term_names {
+    set pin_box [[$inst findITerm $term_name] getBBox]
+    incr pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 / [llength $term_names]}]
+    incr pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2 / [llength $term_names]}]
+  }
+  set best_driver ""
   set best_distance -1
   foreach leaf $leaf_drivers {
     lassign $leaf net driver
@@ -51,13 +64,40 @@ foreach entry $::lane_ram_clock_pins {
     set distance [expr {abs($driver_x - $pin_x) + abs($driver_y - $pin_y)}]
     if {$best_distance < 0 || $distance < $best_distance} {
       set best_distance $distance
-      set best_net $net
+      set best_driver $driver
     }
   }
-  $iterm connect $best_net
-  puts [format "%s/%s on %s, driver %.1f um away" $inst_name $term_name [$best_net getName] \
-    [expr {$best_distance / 1000.0}]]
+  set source_net ""
+  foreach iterm [$best_driver getITerms] {
+    if {[$iterm isInputSignal]} {
+      set source_net [$iterm getNet]
+    }
+  }
+  if {$source_net eq "" || $source_net eq "NULL"} {
+    error "leaf driver [$best_driver getName] has no input net"
+  }
+  set buffer [odb::dbInst_create $block $buffer_master ram_clock_buffer_$buffer_index]
+  set ram_net [odb::dbNet_create $block ram_clock_$buffer_index]
+  $ram_net setSigType CLOCK
+  incr buffer_index
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm connect $source_net
+    } elseif {[$iterm isOutputSignal]} {
+      $iterm connect $ram_net
+    }
+  }
+  foreach term_name $term_names {
+    [$inst findITerm $term_name] connect $ram_net
+  }
+  $buffer setOrient R0
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  puts [format "%s clock pins on %s, fed from %s beside leaf driver %s, %.1f um away" $inst_name \
+    [$buffer getName] [$source_net getName] [$best_driver getName] [expr {$best_distance / 1000.0}]]
 }
+global_connect
+detailed_placement
 
 # REPAIR AGAINST THE TREE
 # Port budgets count from the tree's mean arrival, so the SDC is read again once the tree exists.

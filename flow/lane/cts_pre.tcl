@@ -4,8 +4,8 @@ set_wire_rc -clock -layer M5
 
 # SRAM CLOCK PINS
 # The tree builder puts macro clock pins on a tree of their own, which clocked the SRAMs apart from the
-# registers that feed and capture them. The pins leave the clock net here and join the nearest register
-# leaf after the tree is built.
+# registers that feed and capture them. The pins leave the clock net here, and after the tree is built
+# each SRAM gets a buffer of its own in parallel with the nearest register leaf.
 set ::lane_ram_clock_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] getName] ne "fakeregfile_64x64"} {

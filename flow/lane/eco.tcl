@@ -5,25 +5,6 @@ report_state "routed lane before the ECO"
 
 report_clock_pin_slews 20
 
-# CLOCK LEAVES WITH SRAMS
-# Each SRAM's two clock pins hang on a register leaf after the tree is built and add about 50 fF to
-# it, which sets the worst clock slew. The leaf drivers of those nets get the next larger buffer.
-set leaf_master BUFx24_ASAP7_75t_L
-set leaf_drivers {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] ne "CLOCK"} continue
-    foreach other [$net getITerms] {
-      if {[$other isOutputSignal] && [string match BUF* [[[$other getInst] getMaster] getName]]} {
-        dict set leaf_drivers [[$other getInst] getName] [$net getName]
-      }
-    }
-  }
-}
-puts "SRAM clock leaves: [dict size $leaf_drivers]"
-
 # PORT BUFFERS
 # The flow buffers ports before scan is stitched, and skips an input held by case analysis.
 set port_buffers {scan_en BUFx4_ASAP7_75t_R}
@@ -59,9 +40,6 @@ global_route -congestion_iterations 30
 global_route -start_incremental
 
 # EDITS
-dict for {name net} $leaf_drivers {
-  replace_cell [get_cells $name] $leaf_master
-}
 foreach {port master} $port_buffers {
   set bterm [$block findBTerm $port]
   set box [$bterm getBBox]
