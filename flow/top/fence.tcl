@@ -69,4 +69,4 @@ foreach inst [$block getInsts] {
     }
   }
 }
-utl::info FLW 961 "Moved $moved cells from over the lanes into the channels."
+utl::info FLW 961 "Moved $moved cells from over the lanes into the channels and the strips at both ends."
