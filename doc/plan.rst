@@ -510,8 +510,10 @@ by place second, so it changes tree only once. The first stages of the
 synchronizers stay plain flops, off every chain, so that nothing but the second
 stage reads them.
 
-The lane's tree is built by the tree builder with BUFx12 buffers, and the 16
-SRAM clock pins join the nearest ungated register leaf afterwards. The builder
+The lane's tree is built by the tree builder with BUFx12 buffers. Afterwards
+each SRAM gets a BUFx12 of its own beside its two clock pins, fed from the net
+that feeds the nearest ungated register leaf, so that the SRAM is clocked with
+that leaf's registers but adds no load to their net. The builder
 balances the 32 gated branches only coarsely, so after the tree each clock gate
 is moved up the tree or given delay buffers until the mean arrival of its
 registers is within about 15 ps of the ungated registers'. From the tree on,
