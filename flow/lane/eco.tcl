@@ -5,6 +5,19 @@ report_state "routed lane before the ECO"
 
 report_clock_pin_slews 20
 
+# LONG CLOCK WIRES
+# The tree builder can leave a register far from the rest of its branch on a long net (171 ps at SS on
+# a stream flop of run r9, 114 um east of its gate's other sinks). Each net with a clock pin over the
+# limit gets a buffer halfway from its driver to those pins, which then hang on the buffer.
+set clock_split_limit 60.0
+set clock_splits {}
+foreach pin [sta::all_registers -clock_pins] {
+  if {[get_property $pin slew_max] <= $clock_split_limit} continue
+  set net [get_nets -of_objects $pin]
+  dict lappend clock_splits [get_full_name $net] $pin
+}
+puts "Clock nets with a pin over $clock_split_limit ps at SS: [dict size $clock_splits]"
+
 # PORT BUFFERS
 # The flow buffers ports before scan is stitched, and skips an input held by case analysis.
 set port_buffers {scan_en BUFx4_ASAP7_75t_R}
@@ -40,6 +53,25 @@ global_route -congestion_iterations 30
 global_route -start_incremental
 
 # EDITS
+set split_index 0
+dict for {net_name pins} $clock_splits {
+  set driver [sta::sta_to_db_pin [get_pins -of_objects [get_nets -of_objects [lindex $pins 0]] \
+    -filter "direction == output"]]
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  set sink_x 0.0
+  set sink_y 0.0
+  foreach pin $pins {
+    lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+    set sink_x [expr {$sink_x + $x / double([llength $pins])}]
+    set sink_y [expr {$sink_y + $y / double([llength $pins])}]
+  }
+  set x [expr {($driver_x + $sink_x) / 2000.0}]
+  set y [expr {($driver_y + $sink_y) / 2000.0}]
+  insert_buffer -buffer_cell $::env(CTS_BUF_LIST) -load_pins $pins -location [list $x $y] \
+    -buffer_name clock_split_$split_index
+  puts [format "%s: %d pins on clock_split_%d at (%.1f, %.1f)" $net_name [llength $pins] $split_index $x $y]
+  incr split_index
+}
 foreach {port master} $port_buffers {
   set bterm [$block findBTerm $port]
   set box [$bterm getBBox]
