@@ -109,6 +109,39 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 
+# LONG CLOCK WIRES
+# The tree builder can leave a register far from the rest of its branch on an inner net of it (212.9 ps at
+# SS with placement parasitics on a stream flop of run r9). Each net with a register clock pin over the
+# limit gets a buffer halfway from its driver to those pins. Done here, the balancing and the repairs
+# below see the branch as it will be routed.
+set clock_split_limit 60.0
+set clock_splits {}
+foreach pin [sta::all_registers -clock_pins] {
+  if {[get_property $pin slew_max] <= $clock_split_limit} continue
+  dict lappend clock_splits [get_full_name [get_nets -of_objects $pin]] $pin
+}
+set split_index 0
+dict for {net_name pins} $clock_splits {
+  set driver [sta::sta_to_db_pin [get_pins -of_objects [get_nets -of_objects [lindex $pins 0]] \
+    -filter "direction == output"]]
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  set sink_x 0.0
+  set sink_y 0.0
+  foreach pin $pins {
+    lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+    set sink_x [expr {$sink_x + $x / double([llength $pins])}]
+    set sink_y [expr {$sink_y + $y / double([llength $pins])}]
+  }
+  set x [expr {($driver_x + $sink_x) / 2000.0}]
+  set y [expr {($driver_y + $sink_y) / 2000.0}]
+  insert_buffer -buffer_cell $::env(CTS_BUF_LIST) -load_pins $pins -location [list $x $y] \
+    -buffer_name tree_split_$split_index
+  puts [format "%s: %d pins on tree_split_%d at (%.1f, %.1f)" $net_name [llength $pins] $split_index $x $y]
+  incr split_index
+}
+puts "Clock nets split: $split_index"
+estimate_parasitics -placement
+
 source $::env(LANE_CLOCK_BALANCE)
 detailed_placement
 estimate_parasitics -placement

@@ -6,9 +6,9 @@ report_state "routed lane before the ECO"
 report_clock_pin_slews 20
 
 # LONG CLOCK WIRES
-# The tree builder can leave a register far from the rest of its branch on a long net (171 ps at SS on
-# a stream flop of run r9, 114 um east of its gate's other sinks). Each net with a clock pin over the
-# limit gets a buffer halfway from its driver to those pins, which then hang on the buffer.
+# The tree stage splits such nets already. A split here comes after the repairs' view of the old wires:
+# on run r9 the two nets split here sped stream 3's branch up by 31 to 35 ps once routed, and hold missed
+# by 10 ps. The split stays as a last resort for a net that routing alone made long.
 set clock_split_limit 60.0
 set clock_splits {}
 foreach pin [sta::all_registers -clock_pins] {
