@@ -529,6 +529,26 @@ tree. A dash means the stage was not reached or the figure does not apply.
      - pass (1,029 of 5,145 windows)
      - 41,733 cells, 698.4 mW, 1.07% IR drop
      - top_t5.rst
+   * - Lane r9, R4 RTL from synthesis, SRAM clock buffers (flow 1578303)
+     - 1578303
+     - detailed routing, fill (six passes, 74.7 min)
+     - -56.9 (global route)
+     - -3.76
+     - +9.7 ps (global route)
+     - 0
+     - 0 routing violations
+     - 167,226 cells at synthesis, 1,523,566 um of global route
+     - lane_r9.rst
+   * - Lane r9, ECO with two clock splits, finishing, timing sign-off
+     - 5eaa26e
+     - ECO, GDS, views, signoff run --only of the timing checks
+     - +0.2
+     - 0
+     - -10.1 ps (SS), -8.4 ps (FF)
+     - 
+     - not run
+     - 178,858 cells, 1,210 SLVT
+     - lane_r9.rst
    * - Lane section size, run s1
      - 6956035
      - synthesis of ``section`` alone, settings and restructured arithmetic

@@ -67,15 +67,16 @@ The design is not signed off. This revision holds the full-size RTL of both
 levels, the reference model and its vectors, the testbench, the constraints,
 the flows of both levels to GDS and hand-off views, the sign-off targets, and
 the project's own target scripts and simulations. Its RTL carries the fix of
-review finding R4 (commit 4b27fd1, a 19-bit section state), which the routed
-databases below predate. The routed lane is run r8: run r6's route (RTL of
-commit 399ec09, runs/lane_route.rst) with the timing ECO and finishing stage
-of commit 834e255, and a whole sign-off run on it (runs/lane_eco.rst). The
-routed top is run t5: run t4's database (RTL of commit af6b2cd, built from
-synthesis on the r8 views with the flow of commit 577a836, runs/top_t4.rst)
-taken through the top's hold ECO of commit f316e03, with a whole sign-off run,
-flat timing at both corners in both modes, the routed-netlist simulations and
-our target scripts (runs/top_t5.rst). The bench, coverage and mutant figures
+review finding R4 (commit 4b27fd1, a 19-bit section state). The routed lane
+is run r9: this RTL from synthesis to GDS and views with the flow of commit
+5eaa26e, with our scripts and the timing part of a sign-off run on it
+(runs/lane_r9.rst). The routed top is still run t5, built on the lane of run
+r8 from the RTL before the R4 fix: run t4's database (RTL of commit af6b2cd,
+flow of commit 577a836, runs/top_t4.rst) taken through the top's hold ECO of
+commit f316e03, with a whole sign-off run, flat timing at both corners in
+both modes, the routed-netlist simulations and our target scripts
+(runs/top_t5.rst). The lane of run r8 (runs/lane_eco.rst) has a whole
+sign-off run; run r9 does not yet. The bench, coverage and mutant figures
 are of this revision's RTL and bench (commit 1f567b4). Earlier figures name
 their run.
 
@@ -88,25 +89,25 @@ their run.
 | Bench runs | under 40 s of simulation | 12 runs, 249 us simulated, 8.0 s of CPU time (1f567b4) | doc/verification.rst |
 | Mutants | 26 of 30, 14 of 20 in control logic | top 27 of 30 and 20 of 20, lane 29 of 30 and 19 of 20 (signoff run --only of 1f567b4's RTL and bench) | runs/mutants.rst |
 | Coverage | 90% of lines and branches | top 98.7% and 97.8%, lane 99.9% and 98.4% (signoff run --only of 1f567b4's RTL and bench) | runs/mutants.rst |
-| Lane cells | 26,000 planned (52,000 in the limits) | 160,521 at three sections (runs r6 to r8); 167,226 with the R4 fix (clean-checkout CI run of e5ca593); three attempts leave it above 130,000 | runs/lane_size.rst |
+| Lane cells | 26,000 planned (52,000 in the limits) | 167,226 at three sections with the R4 fix (run r9; 160,521 before it, runs r6 to r8); three attempts leave it above 130,000 | runs/lane_size.rst |
 | Top cells, own logic | 14,000 planned (28,000 in the limits) | 17,934 at synthesis (correlator 16,016); 41,733 on the routed top, 24,704 of them timing repair buffers (run t5) | runs/top_t5.rst |
 | SRAMs | 80 | 64 (8 a lane at three sections) | runs/lane_synthesis.rst |
-| Lane outline | twice as tall as wide, 52% routed | 164.2 x 324.0 um, 45.7% routed without taps, outside our 49 to 55% band (run r6) | runs/lane_route.rst |
+| Lane outline | twice as tall as wide, 52% routed | 170.6 x 334.8 um, 45.8% routed without taps, outside our 49 to 55% band (run r9; run r6 164.2 x 324.0 um, 45.7%) | runs/lane_r9.rst |
 | Top outline, channels | about 4.5 to 1, channels at most 12 um | 1467.5 x 343.2 um, 4.28 to 1, channels 11.2 um, no cell but end caps in the channels of the routed top; our floorplan check passes all 58 checks (run t5) | runs/top_t5.rst |
-| Lane after clock tree and repair at SS | 979 ps (timed at 978.8) | WNS -39.1 ps, TNS -0.83 ns, hold +9.8 ps (run r6) | runs/lane_route.rst |
-| Lane after global route at SS | 979 ps (timed at 978.8) | WNS -55.6 ps, TNS -3.18 ns, hold +9.7 ps, no overflow, no slew miss (run r6) | runs/lane_route.rst |
-| Lane detailed routing | no violations | 0 after six passes, 93 min on eight threads, 47.8 GB peak (run r6); the ECO's full reroute 0 after six passes, 82 min, 47.8 GB (run r8) | runs/lane_eco.rst |
-| Routed lane at sign-off | 979 ps, both modes, every corner | every setup and hold item met in both modes at SS, TT and FF after the ECO and a Vt swap of 560 cells (setup +0.6 ps at SS, hold +3.4 ps at FF in the flow's report); slack and electrical pass (signoff run of run r8) | runs/lane_eco.rst |
-| Lane clock tree | skew and insertion reported | SS 412.4 ps mean insertion, 67.0 ps skew; FF 257.7 ps, 54.8 ps (scripts/clock_report.tcl on run r8 with its SPEF); 10 clock pins over the 60 ps slew limit at TT, worst 71.1 ps (run r7: 27 pins, 84.5 ps) | runs/lane_eco.rst |
-| Lane IR drop, DRC, LVS | sign-off | DRC passes on 113 of 561 windows (32,237 markers in 15 rules that stock blocks break too, not judged) and LVS passes by pin tracing (signoff run of run r8); IR drop 1.22% (VDD) and 1.13% (VSS) with supplies at the M6 pins, 85.3 mW | runs/lane_eco.rst |
+| Lane after clock tree and repair at SS | 979 ps (timed at 978.8) | WNS -39.7 ps, hold +9.9 ps, 5,800 hold buffers (run r9; run r6 -39.1 ps and 9,191) | runs/lane_r9.rst |
+| Lane after global route at SS | 979 ps (timed at 978.8) | WNS -56.9 ps, TNS -3.76 ns, hold +9.7 ps, no overflow (run r9) | runs/lane_r9.rst |
+| Lane detailed routing | no violations | 0 after six passes, 74.7 min on eight threads, 47.7 GB peak; the ECO's full reroute 0 after six passes, 72.8 min, 47.7 GB (run r9) | runs/lane_r9.rst |
+| Routed lane at sign-off | 979 ps, both modes, every corner | setup met at SS, TT and FF in both modes after the ECO and a Vt swap of 1,210 cells, slew and capacitance pass; hold misses by up to 10.1 ps at SS on 15 endpoints launched from stream 3's gated branch (signoff run --only parasitics,slack,clocks,electrical,corners on run r9). Run r8 met every item in both modes in a whole run | runs/lane_r9.rst |
+| Lane clock tree | skew and insertion reported | SS 408.4 ps mean insertion, 89.3 ps skew; FF 255.0 ps, 69.4 ps (scripts/clock_report.tcl on run r9); worst register clock pin 60.8 ps and SRAM pins 49.3 to 52.0 ps at SS in the ECO's report (run r8: 80.1 and 89.3 ps) | runs/lane_r9.rst |
+| Lane IR drop, DRC, LVS | sign-off | not yet run on run r9. Run r8: DRC passes on 113 of 561 windows (32,237 markers in 15 rules that stock blocks break too, not judged), LVS passes by pin tracing, IR drop 1.22% (VDD) and 1.13% (VSS) with supplies at the M6 pins, 85.3 mW | runs/lane_eco.rst |
 | Top after global route on the routed lane's views at SS | 979 ps (timed at 978.8) | WNS -18.8 ps on lane 7's first reset stage, hold +10.0 ps at FF, no overflow (run t4) | runs/top_t4.rst |
 | Top detailed routing | no violations | 0 after five passes, 39.8 min on eight threads, 12.4 GB peak (run t4); the ECO's full reroute 0 after seven passes, 28.5 min, 10.5 GB (run t5) | runs/top_t5.rst |
 | Routed top at sign-off | 979 ps, both modes, every corner | every setup, hold and removal item met in both modes at SS, TT and FF after the hold ECO: setup +1.4 ps at SS, hold +8.8 ps at FF in func and +2.0 ps in shift (sample inputs +14.3 and +13.1 ps), no slew miss; SIGNOFF OPEN with 28 checks passing and levels open (whole signoff run of run t5) | runs/top_t5.rst |
 | Top clock tree | skew and insertion reported | clk registers 1,095.4 ps mean insertion and 18.8 ps skew at SS (728.9 and 15.6 ps at FF), lane clock pins 677.9 ps with 7.3 ps spread (8.7 ps at FF), hclk 116.4 ps and 5.5 ps (scripts/clock_report.tcl on run t5) | runs/top_t5.rst |
 | Top IR drop, DRC, LVS | sign-off | IR drop 1.07% (VDD) and 1.04% (VSS) against 1.5% with 698.4 mW, DRC passes on 1,029 of 5,145 windows (339,749 markers in 17 rules that stock blocks break too, not judged), LVS passes by pin tracing, since the kit has no LVS deck (run t5) | runs/top_t5.rst |
 | Flat timing, both levels | every corner and mode | SS func setup +0.6 ps and hold +3.3 ps; SS shift hold +3.3 ps; FF func setup +290.1 ps and hold +4.9 ps; FF shift hold -2.8 ps on one endpoint, `scan_in[0]` into lane 0 (make flat-timing on runs t5 and r8; run t4: FF func -8.9 ps, FF shift -12.4 ps) | runs/top_t5.rst |
-| SLVT share | at most 15% (base) | 0.3% on the routed lane (560 of 171,854 cells, run r8), 0.6% on the routed top (243 of 41,733 cells, run t5), 0.3% on the chip (4,723 of 1,416,565 cells) | runs/top_t5.rst |
-| Scan shift, reset X check | every chain, no control output unknown | pass on the routed netlists: lane 8 chains of 1,642 flops (run r8), top 8 chains through the lanes and chain 8 of 1,995 flops (run t5) | runs/top_t5.rst |
+| SLVT share | at most 15% (base) | 0.7% on the routed lane (1,210 of 178,858 cells, run r9), 0.6% on the routed top (243 of 41,733 cells, run t5), 0.3% on the chip of runs t5 and r8 (4,723 of 1,416,565 cells) | runs/lane_r9.rst, runs/top_t5.rst |
+| Scan shift, reset X check | every chain, no control output unknown | pass on the routed netlists: lane 8 chains of 1,657 flops (run r9), top 8 chains through the lanes and chain 8 of 1,995 flops (run t5 on run r8) | runs/lane_r9.rst, runs/top_t5.rst |
 
 Closed in this revision:
 
@@ -159,6 +160,12 @@ Closed in this revision:
   waits for the lane (runs/top_t5.rst).
 - Three attempts at the lane's size limit, recorded with their cause
   (runs/lane_size.rst).
+- The lane of this revision's RTL built from synthesis to GDS and views (run
+  r9), with a BUFx12 of its own beside each SRAM's clock pins and the split of
+  long clock nets in the ECO. Setup is met at every corner in both modes, no
+  pin breaks the slew or capacitance limits, the SRAM clock pins are at 52 ps
+  or less at SS, and our scan shift and reset checks pass on its netlist
+  (runs/lane_r9.rst).
 - The fix of review finding R4 in the plan, the model, the RTL and the
   vectors, and bench checks that catch the stream clock gate's reset term and
   the delay hold register, two former mutant survivors.
@@ -172,11 +179,17 @@ Closed in this revision:
 
 Open, each with its row in signoff/pending where the sign-off command judges it:
 
-- Both routed levels predate the R4 fix (a 19-bit section state), so they
-  must be built again on this revision's RTL, the lane first and then the top
-  on its views. Their sign-off figures stand for the RTL they were built
-  from. RTL freeze is declared once that rebuild has passed its bench,
-  equivalence and timing checks.
+- The top is still run t5, built on the lane of run r8 from the RTL before
+  the R4 fix, and must be built again on the views of run r9 (then of the
+  next lane run). RTL freeze is declared once both levels on this RTL have
+  passed their bench, equivalence and timing checks.
+- The routed lane of run r9 misses hold by up to 10.1 ps at SS (15
+  endpoints), 7.7 ps at TT and 8.4 ps at FF, on paths launched from stream
+  3's gated branch, which the ECO's clock split made 31 to 35 ps faster after
+  its hold repair had timed it. Commit 7883839 moves the split into the tree
+  stage; it is not yet built (runs/lane_r9.rst).
+- Run r9 has had only the timing part of a sign-off run; DRC, LVS, IR drop
+  and the rest wait for the next lane build.
 - Flat timing of run t5 misses hold at FF in shift by 2.8 ps on one endpoint,
   `scan_in[0]` into lane 0, 4.8 ps below the lane's view. The ECO of run t5
   gave its extra margin to the sample inputs only; `flow/top/eco.tcl` now
@@ -198,8 +211,9 @@ Open, each with its row in signoff/pending where the sign-off command judges it:
 - At 941 ps the placed lane misses by 41.5 ps, in the powers unit's
   multiplier, the group sums' first stage and the values into the correction
   register.
-- The routed lane fills 45.7% of its core, outside our band of 52% +-3
-  points, so the lane floorplan check fails on the routed database.
+- The routed lane fills 45.8% of its core (run r9; run r6 45.7%), outside
+  our band of 52% +-3 points, so the lane floorplan check fails on the
+  routed database.
 - The lane's detailed routing needs 48 GB, more than the build machine's
   memory, and runs with swap.
 - Two lane mutants and three top mutants survive within the bars: the
