@@ -213,7 +213,7 @@ Timing at sign-off
 
 We ran the timing part of the sign-off command on run r9
 (``signoff run signoff/mactan_lane.toml --only
-parasitics,slack,clocks,electrical,corners``). Setup is met at SS, TT and FF
+parasitics,slack,clocks,electrical,corners -j 6``, 52 minutes). Setup is met at SS, TT and FF
 in both modes, and no pin breaks the slew or capacitance limits. Hold misses
 by up to 10.1 ps, on 15 of 27,068 endpoints at SS:
 
@@ -225,7 +225,19 @@ by up to 10.1 ps, on 15 of 27,068 endpoints at SS:
         fail hold/func/FF: -0.008371 ns (at least 0), g_stream[3].u_stream/tap_code[15]$_SDFF_PN0_/QN to u_chain/rsp_out_feed_decision[17]$_DFF_P_/SI; 10 of 27068 endpoints miss, by 0.03717 ns in all
     PASS  electrical   13 of 13 items passed, 1225 s
 
-Every failing path starts in stream 3's gated branch. We timed two of them at
+The clocks check passes in both modes. The worst clock pin at TT is the
+split stream flop at 55.9 ps, and no pin of 13,256 is over the 60 ps limit
+(run r8: 10 pins, 71.1 ps). Port skew is 39.4 ps at SS against 48.9 ps.
+Its only failing item was our pending row for the clock slew, which has
+nothing left to cover and is removed:
+
+::
+
+    pass slew/func/TT 55.854 ps (at most 60), g_stream[3].u_stream/read_shift_valid$_SDFF_PN0_/CLK; 0 of 13256 pins over
+    pass port_skew/func/SS/clk 0.039369 ns (at most 0.04894), u_chain/feed_delay_write$_DFF_P_/CLK at 0.4766, mean 0.4372; 0 of 1057 port registers over
+    fail pending/* nothing fails under the pending row mactan_lane:clocks: remove the row
+
+Every failing hold path starts in stream 3's gated branch. We timed two of them at
 SS on the routed database before the ECO (``5_3_fillcell.odb`` with the
 ECO's own extraction) and on the final database:
 

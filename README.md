@@ -98,7 +98,7 @@ their run.
 | Lane after global route at SS | 979 ps (timed at 978.8) | WNS -56.9 ps, TNS -3.76 ns, hold +9.7 ps, no overflow (run r9) | runs/lane_r9.rst |
 | Lane detailed routing | no violations | 0 after six passes, 74.7 min on eight threads, 47.7 GB peak; the ECO's full reroute 0 after six passes, 72.8 min, 47.7 GB (run r9) | runs/lane_r9.rst |
 | Routed lane at sign-off | 979 ps, both modes, every corner | setup met at SS, TT and FF in both modes after the ECO and a Vt swap of 1,210 cells, slew and capacitance pass; hold misses by up to 10.1 ps at SS on 15 endpoints launched from stream 3's gated branch (signoff run --only parasitics,slack,clocks,electrical,corners on run r9). Run r8 met every item in both modes in a whole run | runs/lane_r9.rst |
-| Lane clock tree | skew and insertion reported | SS 408.4 ps mean insertion, 89.3 ps skew; FF 255.0 ps, 69.4 ps (scripts/clock_report.tcl on run r9); worst register clock pin 60.8 ps and SRAM pins 49.3 to 52.0 ps at SS in the ECO's report (run r8: 80.1 and 89.3 ps) | runs/lane_r9.rst |
+| Lane clock tree | skew and insertion reported | SS 408.4 ps mean insertion, 89.3 ps skew; FF 255.0 ps, 69.4 ps (scripts/clock_report.tcl on run r9); clock slew at TT 55.9 ps at worst, no pin over the 60 ps limit (signoff run --only on run r9; run r8: 10 pins over, 71.1 ps); SRAM clock pins 49.3 to 52.0 ps at SS | runs/lane_r9.rst |
 | Lane IR drop, DRC, LVS | sign-off | not yet run on run r9. Run r8: DRC passes on 113 of 561 windows (32,237 markers in 15 rules that stock blocks break too, not judged), LVS passes by pin tracing, IR drop 1.22% (VDD) and 1.13% (VSS) with supplies at the M6 pins, 85.3 mW | runs/lane_eco.rst |
 | Top after global route on the routed lane's views at SS | 979 ps (timed at 978.8) | WNS -18.8 ps on lane 7's first reset stage, hold +10.0 ps at FF, no overflow (run t4) | runs/top_t4.rst |
 | Top detailed routing | no violations | 0 after five passes, 39.8 min on eight threads, 12.4 GB peak (run t4); the ECO's full reroute 0 after seven passes, 28.5 min, 10.5 GB (run t5) | runs/top_t5.rst |
@@ -163,8 +163,9 @@ Closed in this revision:
 - The lane of this revision's RTL built from synthesis to GDS and views (run
   r9), with a BUFx12 of its own beside each SRAM's clock pins and the split of
   long clock nets in the ECO. Setup is met at every corner in both modes, no
-  pin breaks the slew or capacitance limits, the SRAM clock pins are at 52 ps
-  or less at SS, and our scan shift and reset checks pass on its netlist
+  pin breaks the slew or capacitance limits, the sign-off command's clocks
+  check passes (worst clock pin 55.9 ps at TT), and our scan shift and reset
+  checks pass on its netlist
   (runs/lane_r9.rst).
 - The fix of review finding R4 in the plan, the model, the RTL and the
   vectors, and bench checks that catch the stream clock gate's reset term and
@@ -187,7 +188,8 @@ Open, each with its row in signoff/pending where the sign-off command judges it:
   endpoints), 7.7 ps at TT and 8.4 ps at FF, on paths launched from stream
   3's gated branch, which the ECO's clock split made 31 to 35 ps faster after
   its hold repair had timed it. Commit 7883839 moves the split into the tree
-  stage; it is not yet built (runs/lane_r9.rst).
+  stage; it is not yet built (runs/lane_r9.rst). The sign-off command's
+  clocks check passes on run r9, so the lane's clock slew row is closed.
 - Run r9 has had only the timing part of a sign-off run; DRC, LVS, IR drop
   and the rest wait for the next lane build.
 - Flat timing of run t5 misses hold at FF in shift by 2.8 ps on one endpoint,
@@ -195,10 +197,6 @@ Open, each with its row in signoff/pending where the sign-off command judges it:
   gave its extra margin to the sample inputs only; `flow/top/eco.tcl` now
   gives it to the scan inputs too, for the next build of the top.
 - The top cannot pass the levels check while the lane is not signed off.
-- 10 of the lane's 13,136 clock pins exceed the 60 ps slew limit at TT
-  (71.1 ps). The ECO's larger SRAM leaf drivers took the worst from 84.5 ps,
-  and the rest is the wire of long leaf nets, which needs a change in the
-  lane's tree (runs/lane_eco.rst).
 - The reset branch of lane 7 crosses the row in two register hops, each
   close to a full cycle at SS. Run t4 met it only after the finishing Vt
   swap (-18.8 ps at global route), so it is a weakness of the floorplan.
