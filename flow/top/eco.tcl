@@ -36,10 +36,16 @@ foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
 }
 
+# SLEW REPAIR
+# The estimates of the earlier repairs can miss a long routed net: on run t6 the 333 um net into lane 7's
+# second reset stage, driven by one large inverter, read 463 ps here and 774 ps at sign-off.
+set_dont_use $::env(DONT_USE_CELLS)
+report_check_types -max_slew -max_capacitance -violators
+repair_design
+
 # HOLD REPAIR
 # LVT hold buffers, as after the tree and at global routing. A new net has no parasitics until it is
 # routed, so the margin also covers the wire that it gains.
-set_dont_use $::env(DONT_USE_CELLS)
 set_dont_use [get_lib_cells */BUF*_ASAP7_75t_R]
 repair_timing -hold -hold_margin 8 -max_buffer_percent 100
 
