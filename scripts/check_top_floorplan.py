@@ -161,7 +161,8 @@ def driver_through_buffers(net, passed):
         drivers = [iterm.getInst() for iterm in net.getITerms() if iterm.isOutputSignal()] if net else []
         if not drivers:
             return None
-        if not re.match(r"(BUF|INV)", drivers[0].getMaster().getName()):
+        # Repair may size a data inverter up to the clock inverter CKINVDC.
+        if not re.match(r"(BUF|INV|CKINV)", drivers[0].getMaster().getName()):
             return drivers[0]
         passed.add(drivers[0].getName())
         net = drivers[0].findITerm("A").getNet()
