@@ -81,6 +81,10 @@ foreach {port master} $port_buffers {
   insert_buffer -net [get_nets $net_name] -buffer_cell $master -location [list $x $y] \
     -buffer_name [string map {[ _ ] {}} $port]_port
 }
+# Run r10 reached the ECO with 9 data pins over the 320 ps slew limit, up to 385 ps in a slicer of
+# u_samples, and left its full reroute with 33, since the new wires of some nets were slower than the old.
+# The finishing Vt swap took only 17 of them below the limit. The margin covers the reroute.
+repair_design -slew_margin 20
 # A net that the repair changes has no parasitics until it is routed, so the margins cover the wire it
 # gains. Buffer removal is left out, since it merges nets whose wires would all have to go.
 repair_timing -setup -setup_margin 10 -skip_buffer_removal
