@@ -562,7 +562,10 @@ ECO.
 
 Each level also takes a timing ECO on its routed database. Its edits are made
 against the extracted parasitics with ``scan_en`` left free, so that the scan
-paths of shift mode get their hold repair in the same session, and the sample
+paths of shift mode get their hold repair in the same session. The ECO first
+repairs slew on those parasitics, since a long routed net can break the limit
+where the earlier estimates did not, and the lane does so with a 20% margin
+because its full reroute makes some nets slower than their old wires. The sample
 inputs are repaired 10 ps beyond the 8 ps hold margin. The lane's views carry
 no derates, so flat timing reads these inputs several ps worse than the views
 do, and the top can only see that margin through its own repair. Every

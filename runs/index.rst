@@ -559,3 +559,23 @@ tree. A dash means the stage was not reached or the figure does not apply.
      - 
      - 42,757 cells a section, 32,748 at best
      - lane_size.rst
+   * - Lane r10, clock splits in the tree stage, from the tree to GDS
+     - 7883839
+     - detailed routing (six passes, 83.7 min), ECO, GDS, views
+     - -55.2 (global route)
+     - -4.36
+     - +8.9 ps (global route)
+     - 0
+     - 0 routing violations
+     - 1,523,226 um of global route, 1,159 ECO hold buffers
+     - lane_r10.rst
+   * - Lane r10, signoff run --only of the timing, layout and netlist checks
+     - 7883839
+     - signoff run --only (56 min)
+     - +0.1
+     - 0
+     - +10.4 ps (SS), +1.2 ps (FF)
+     - 
+     - pass (123 of 612 windows)
+     - 178,827 cells, 927 SLVT, 9 slew pins over
+     - lane_r10.rst
