@@ -579,3 +579,23 @@ tree. A dash means the stage was not reached or the figure does not apply.
      - pass (123 of 612 windows)
      - 178,827 cells, 927 SLVT, 9 slew pins over
      - lane_r10.rst
+   * - Top t6, R4 RTL from synthesis on lane r9's views, ECO, second finish
+     - a3e8e38
+     - GDS, hand-off views (detailed routing five passes, 32.8 min)
+     - -75.8 (global route)
+     - -0.12
+     - +10.0 ps (FF, global route)
+     - 0
+     - 0 routing violations
+     - 1,104 ECO hold buffers, 222,405 um of wire
+     - top_t6.rst
+   * - Top t6, whole sign-off run
+     - a3e8e38
+     - signoff run --record (199 min)
+     - +3.3
+     - 0
+     - +9.0 ps (FF, both modes)
+     - 
+     - pass (1,043 of 5,215 windows)
+     - 35,320 cells, 696.2 mW, 1.04% IR drop, 1 slew pin over
+     - top_t6.rst

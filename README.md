@@ -68,17 +68,16 @@ levels, the reference model and its vectors, the testbench, the constraints,
 the flows of both levels to GDS and hand-off views, the sign-off targets, and
 the project's own target scripts and simulations. Its RTL carries the fix of
 review finding R4 (commit 4b27fd1, a 19-bit section state). The routed lane
-is run r9: this RTL from synthesis to GDS and views with the flow of commit
-5eaa26e, with our scripts and the timing part of a sign-off run on it
-(runs/lane_r9.rst). The routed top is still run t5, built on the lane of run
-r8 from the RTL before the R4 fix: run t4's database (RTL of commit af6b2cd,
-flow of commit 577a836, runs/top_t4.rst) taken through the top's hold ECO of
-commit f316e03, with a whole sign-off run, flat timing at both corners in
-both modes, the routed-netlist simulations and our target scripts
-(runs/top_t5.rst). The lane of run r8 (runs/lane_eco.rst) has a whole
-sign-off run; run r9 does not yet. The bench, coverage and mutant figures
-are of this revision's RTL and bench (commit 1f567b4). Earlier figures name
-their run.
+is run r10: this RTL with the flow of commit 7883839, whose tree stage splits
+long clock nets, with our scripts and the timing, layout and netlist checks
+of a sign-off run on it (runs/lane_r10.rst). The routed top is run t6: this
+RTL from synthesis on the views of lane run r9 with the flow of commit
+a3e8e38, with a whole sign-off run, flat timing at both corners in both
+modes, the routed-netlist simulations and our target scripts
+(runs/top_t6.rst). Neither level has had a build with the slew fixes of
+commits 85aed94 and 94622df. The bench, coverage and mutant figures are of
+this revision's RTL and bench (commit 1f567b4, and the whole run of run t6).
+Earlier figures name their run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -90,24 +89,24 @@ their run.
 | Mutants | 26 of 30, 14 of 20 in control logic | top 27 of 30 and 20 of 20, lane 29 of 30 and 19 of 20 (signoff run --only of 1f567b4's RTL and bench) | runs/mutants.rst |
 | Coverage | 90% of lines and branches | top 98.7% and 97.8%, lane 99.9% and 98.4% (signoff run --only of 1f567b4's RTL and bench) | runs/mutants.rst |
 | Lane cells | 26,000 planned (52,000 in the limits) | 167,226 at three sections with the R4 fix (run r9; 160,521 before it, runs r6 to r8); three attempts leave it above 130,000 | runs/lane_size.rst |
-| Top cells, own logic | 14,000 planned (28,000 in the limits) | 17,934 at synthesis (correlator 16,016); 41,733 on the routed top, 24,704 of them timing repair buffers (run t5) | runs/top_t5.rst |
+| Top cells, own logic | 14,000 planned (28,000 in the limits) | 17,934 at synthesis (correlator 16,016); 35,320 on the routed top (run t6; run t5 41,733) | runs/top_t6.rst |
 | SRAMs | 80 | 64 (8 a lane at three sections) | runs/lane_synthesis.rst |
-| Lane outline | twice as tall as wide, 52% routed | 170.6 x 334.8 um, 45.8% routed without taps, outside our 49 to 55% band (run r9; run r6 164.2 x 324.0 um, 45.7%) | runs/lane_r9.rst |
-| Top outline, channels | about 4.5 to 1, channels at most 12 um | 1467.5 x 343.2 um, 4.28 to 1, channels 11.2 um, no cell but end caps in the channels of the routed top; our floorplan check passes all 58 checks (run t5) | runs/top_t5.rst |
-| Lane after clock tree and repair at SS | 979 ps (timed at 978.8) | WNS -39.7 ps, hold +9.9 ps, 5,800 hold buffers (run r9; run r6 -39.1 ps and 9,191) | runs/lane_r9.rst |
-| Lane after global route at SS | 979 ps (timed at 978.8) | WNS -56.9 ps, TNS -3.76 ns, hold +9.7 ps, no overflow (run r9) | runs/lane_r9.rst |
-| Lane detailed routing | no violations | 0 after six passes, 74.7 min on eight threads, 47.7 GB peak; the ECO's full reroute 0 after six passes, 72.8 min, 47.7 GB (run r9) | runs/lane_r9.rst |
-| Routed lane at sign-off | 979 ps, both modes, every corner | setup met at SS, TT and FF in both modes after the ECO and a Vt swap of 1,210 cells, slew and capacitance pass; hold misses by up to 10.1 ps at SS on 15 endpoints launched from stream 3's gated branch (signoff run --only parasitics,slack,clocks,electrical,corners on run r9). Run r8 met every item in both modes in a whole run | runs/lane_r9.rst |
-| Lane clock tree | skew and insertion reported | SS 408.4 ps mean insertion, 89.3 ps skew; FF 255.0 ps, 69.4 ps (scripts/clock_report.tcl on run r9); clock slew at TT 55.9 ps at worst, no pin over the 60 ps limit (signoff run --only on run r9; run r8: 10 pins over, 71.1 ps); SRAM clock pins 49.3 to 52.0 ps at SS | runs/lane_r9.rst |
-| Lane IR drop, DRC, LVS | sign-off | not yet run on run r9. Run r8: DRC passes on 113 of 561 windows (32,237 markers in 15 rules that stock blocks break too, not judged), LVS passes by pin tracing, IR drop 1.22% (VDD) and 1.13% (VSS) with supplies at the M6 pins, 85.3 mW | runs/lane_eco.rst |
-| Top after global route on the routed lane's views at SS | 979 ps (timed at 978.8) | WNS -18.8 ps on lane 7's first reset stage, hold +10.0 ps at FF, no overflow (run t4) | runs/top_t4.rst |
-| Top detailed routing | no violations | 0 after five passes, 39.8 min on eight threads, 12.4 GB peak (run t4); the ECO's full reroute 0 after seven passes, 28.5 min, 10.5 GB (run t5) | runs/top_t5.rst |
-| Routed top at sign-off | 979 ps, both modes, every corner | every setup, hold and removal item met in both modes at SS, TT and FF after the hold ECO: setup +1.4 ps at SS, hold +8.8 ps at FF in func and +2.0 ps in shift (sample inputs +14.3 and +13.1 ps), no slew miss; SIGNOFF OPEN with 28 checks passing and levels open (whole signoff run of run t5) | runs/top_t5.rst |
-| Top clock tree | skew and insertion reported | clk registers 1,095.4 ps mean insertion and 18.8 ps skew at SS (728.9 and 15.6 ps at FF), lane clock pins 677.9 ps with 7.3 ps spread (8.7 ps at FF), hclk 116.4 ps and 5.5 ps (scripts/clock_report.tcl on run t5) | runs/top_t5.rst |
-| Top IR drop, DRC, LVS | sign-off | IR drop 1.07% (VDD) and 1.04% (VSS) against 1.5% with 698.4 mW, DRC passes on 1,029 of 5,145 windows (339,749 markers in 17 rules that stock blocks break too, not judged), LVS passes by pin tracing, since the kit has no LVS deck (run t5) | runs/top_t5.rst |
-| Flat timing, both levels | every corner and mode | SS func setup +0.6 ps and hold +3.3 ps; SS shift hold +3.3 ps; FF func setup +290.1 ps and hold +4.9 ps; FF shift hold -2.8 ps on one endpoint, `scan_in[0]` into lane 0 (make flat-timing on runs t5 and r8; run t4: FF func -8.9 ps, FF shift -12.4 ps) | runs/top_t5.rst |
-| SLVT share | at most 15% (base) | 0.7% on the routed lane (1,210 of 178,858 cells, run r9), 0.6% on the routed top (243 of 41,733 cells, run t5), 0.3% on the chip of runs t5 and r8 (4,723 of 1,416,565 cells) | runs/lane_r9.rst, runs/top_t5.rst |
-| Scan shift, reset X check | every chain, no control output unknown | pass on the routed netlists: lane 8 chains of 1,657 flops (run r9), top 8 chains through the lanes and chain 8 of 1,995 flops (run t5 on run r8) | runs/lane_r9.rst, runs/top_t5.rst |
+| Lane outline | twice as tall as wide, 52% routed | 170.6 x 334.8 um, 45.8% routed without taps, outside our 49 to 55% band (runs r9 and r10; run r6 164.2 x 324.0 um, 45.7%) | runs/lane_r10.rst |
+| Top outline, channels | about 4.5 to 1, channels at most 12 um | 1481.8 x 349.7 um, 4.24 to 1, channels 10.8 um, no cell but end caps in the channels of the routed top; our floorplan check passes all 58 checks (run t6, with the fix of commit 4d83d7f) | runs/top_t6.rst |
+| Lane after clock tree and repair at SS | 979 ps (timed at 978.8) | WNS -40.6 ps, hold +9.9 ps, 5,724 hold buffers (run r10; run r9 -39.7 ps and 5,800) | runs/lane_r10.rst |
+| Lane after global route at SS | 979 ps (timed at 978.8) | WNS -55.2 ps, TNS -4.36 ns, hold +8.9 ps, no overflow (run r10) | runs/lane_r10.rst |
+| Lane detailed routing | no violations | 0 after six passes, 83.7 min on eight threads, 48.5 GB peak; the ECO's full reroute 0 after six passes, 91.6 min, 42.7 GB (run r10, beside the top's run t6) | runs/lane_r10.rst |
+| Routed lane at sign-off | 979 ps, both modes, every corner | setup +0.1 ps at SS, hold +10.4 ps at SS, +5.1 ps at TT and +1.2 ps at FF in both modes after the ECO and a Vt swap of 927 cells; 9 data pins over the slew limit, up to 353 ps at SS (signoff run --only of the timing, layout and netlist checks on run r10). The slew fix of commit 94622df is not built | runs/lane_r10.rst |
+| Lane clock tree | skew and insertion reported | SS 408.2 ps mean insertion, 86.3 ps skew; FF 254.8 ps, 67.2 ps (scripts/clock_report.tcl on run r10); worst register clock pin 57.7 ps at SS after the ECO's reroute, SRAM clock pins 51.3 to 51.9 ps; the sign-off command's clocks check passes (run r10) | runs/lane_r10.rst |
+| Lane IR drop, DRC, LVS | sign-off | run r10: DRC passes on 123 of 612 windows (34,201 markers in 15 rules that stock blocks break too, not judged), LVS passes by pin tracing; IR drop not run on runs r9 and r10. Run r8: IR drop 1.22% (VDD) and 1.13% (VSS) with supplies at the M6 pins, 85.3 mW | runs/lane_r10.rst, runs/lane_eco.rst |
+| Top after global route on the routed lane's views at SS | 979 ps (timed at 978.8) | WNS -75.8 ps on lane 7's first reset stage, hold +10.0 ps at FF, no overflow (run t6; run t4 -18.8 ps) | runs/top_t6.rst |
+| Top detailed routing | no violations | 0 after five passes, 32.8 min on six threads, 12.1 GB peak; the ECO's full reroute 0 after seven passes, 37 min (run t6) | runs/top_t6.rst |
+| Routed top at sign-off | 979 ps, both modes, every corner | every setup and hold item met in both modes at SS, TT and FF: setup +3.3 ps at SS, hold +30.0, +17.3 and +9.0 ps at SS, TT and FF; one slew pin over the limit, 774 ps into lane 7's second reset stage, whose fix (commit 85aed94) is not built; SIGNOFF FAIL with 27 checks passing, electrical failing and levels open (whole signoff run of run t6 on run r9's views) | runs/top_t6.rst |
+| Top clock tree | skew and insertion reported | clk registers 1,069.0 ps mean insertion and 19.7 ps skew at SS (719.8 and 27.8 ps at FF), lane clock pins 661.9 ps with 4.8 ps spread (3.3 ps at FF), hclk 119.4 ps and 8.6 ps (scripts/clock_report.tcl on run t6) | runs/top_t6.rst |
+| Top IR drop, DRC, LVS | sign-off | IR drop 1.04% against 1.5% with 696.2 mW, DRC passes on 1,043 of 5,215 windows (355,301 markers in 17 rules that stock blocks break too, not judged), LVS passes by pin tracing, since the kit has no LVS deck (run t6) | runs/top_t6.rst |
+| Flat timing, both levels | every corner and mode | run t6 with run r9's lanes: setup met at every corner and mode (+0.9 ps at SS); hold -10.1 ps at SS and -9.4 ps at FF inside every lane (run r9's own misses, mended in run r10); between the levels hold met but for `in_data[1270]` into lane 3 at FF in shift, -1.5 ps (make flat-timing on runs t6 and r9) | runs/top_t6.rst |
+| SLVT share | at most 15% (base) | 0.5% on the routed lane (927 of 178,827 cells, run r10), 0.6% on the routed top (215 of 35,320 cells, run t6), 0.5% on the chip of runs t6 and r10 (7,631 of 1,465,936 cells) | runs/lane_r10.rst, runs/top_t6.rst |
+| Scan shift, reset X check | every chain, no control output unknown | pass on the routed netlists: lane 8 chains of 1,657 flops (run r10), top 8 chains of 13,256 flops through the lanes and chain 8 of 1,995 flops (run t6 on run r9) | runs/lane_r10.rst, runs/top_t6.rst |
 
 Closed in this revision:
 
@@ -167,6 +166,13 @@ Closed in this revision:
   check passes (worst clock pin 55.9 ps at TT), and our scan shift and reset
   checks pass on its netlist
   (runs/lane_r9.rst).
+- The lane built again from the tree with the long clock nets split in the
+  tree stage (run r10). It meets setup and hold at SS, TT and FF in both modes
+  at sign-off, and the clocks, DRC, LVS, equivalence and gate-level checks
+  pass on it (runs/lane_r10.rst).
+- The top of this revision's RTL built from synthesis on run r9's views (run
+  t6), with a whole sign-off run in which every setup and hold item passes
+  in both modes, and flat timing with run r9's lanes (runs/top_t6.rst).
 - The fix of review finding R4 in the plan, the model, the RTL and the
   vectors, and bench checks that catch the stream clock gate's reset term and
   the delay hold register, two former mutant survivors.
@@ -180,26 +186,29 @@ Closed in this revision:
 
 Open, each with its row in signoff/pending where the sign-off command judges it:
 
-- The top is still run t5, built on the lane of run r8 from the RTL before
-  the R4 fix, and must be built again on the views of run r9 (then of the
-  next lane run). RTL freeze is declared once both levels on this RTL have
-  passed their bench, equivalence and timing checks.
-- The routed lane of run r9 misses hold by up to 10.1 ps at SS (15
-  endpoints), 7.7 ps at TT and 8.4 ps at FF, on paths launched from stream
-  3's gated branch, which the ECO's clock split made 31 to 35 ps faster after
-  its hold repair had timed it. Commit 7883839 moves the split into the tree
-  stage; it is not yet built (runs/lane_r9.rst). The sign-off command's
-  clocks check passes on run r9, so the lane's clock slew row is closed.
-- Run r9 has had only the timing part of a sign-off run; DRC, LVS, IR drop
-  and the rest wait for the next lane build.
-- Flat timing of run t5 misses hold at FF in shift by 2.8 ps on one endpoint,
-  `scan_in[0]` into lane 0, 4.8 ps below the lane's view. The ECO of run t5
-  gave its extra margin to the sample inputs only; `flow/top/eco.tcl` now
-  gives it to the scan inputs too, for the next build of the top.
+- Slew. The routed lane of run r10 has 9 data pins over the 320 ps limit,
+  up to 353 ps at SS, and the routed top of run t6 one, 774 ps into lane 7's
+  second reset stage. Both ECOs repaired timing only. Commits 94622df (lane)
+  and 85aed94 (top) repair slew in the ECO first; trials on the runs' ECO
+  inputs left no pin over the limit, but neither is built
+  (runs/lane_r10.rst, runs/top_t6.rst).
+- The top of run t6 stands on run r9's views, and must be built again on the
+  views of the next lane run. RTL freeze is declared once both levels on this
+  RTL have passed their bench, equivalence and timing checks in one build.
+- Run r10 has had the timing, layout and netlist part of a sign-off run; IR
+  drop, power, routing, crossings and the rest of a whole run wait for the
+  next lane build.
+- Lane hold at FF is +1.2 ps on run r10, and flat timing has read hold
+  inside a lane a few picoseconds worse than the lane alone, so the next flat
+  timing may show lane misses that the lane's own sign-off does not.
+- Flat timing of run t6 misses hold at FF in shift by 1.5 ps on
+  `in_data[1270]` into lane 3, where the top's sign-off on the views passes,
+  and reads run r9's own hold misses inside every lane.
 - The top cannot pass the levels check while the lane is not signed off.
 - The reset branch of lane 7 crosses the row in two register hops, each
-  close to a full cycle at SS. Run t4 met it only after the finishing Vt
-  swap (-18.8 ps at global route), so it is a weakness of the floorplan.
+  close to a full cycle at SS. Runs t4 and t6 met it only after the
+  finishing Vt swap (-18.8 and -75.8 ps at global route), so it is a
+  weakness of the floorplan.
 - The lane synthesizes to 160,521 cells at three sections, twice the size
   check's bar of 78,000, and 167,226 with the R4 fix. Three attempts
   (section count, synthesis settings, restructured arithmetic) left it above
@@ -209,7 +218,7 @@ Open, each with its row in signoff/pending where the sign-off command judges it:
 - At 941 ps the placed lane misses by 41.5 ps, in the powers unit's
   multiplier, the group sums' first stage and the values into the correction
   register.
-- The routed lane fills 45.8% of its core (run r9; run r6 45.7%), outside
+- The routed lane fills 45.8% of its core (runs r9 and r10; run r6 45.7%), outside
   our band of 52% +-3 points, so the lane floorplan check fails on the
   routed database.
 - The lane's detailed routing needs 48 GB, more than the build machine's
