@@ -6,8 +6,8 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # MODE
 # Shift mode: both clock muxes pass scan_clk, so the core and bus trees shift as one domain.
 set_case_analysis 1 [get_ports test_mode]
-# Shift mode: every scan flop takes its scan input and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, so its switching into and out of shift is timed to every scan flop and clock gate test
+# input, the lanes' scan_en pins among them.
 
 # DERATES
 # Every instance has slow and fast views, the lanes too, so none takes the 10% of a typical-only view.
@@ -21,9 +21,9 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 # PORTS
-# The tester drives every data input, rst_n among them, and samples every output at scan_clk.
+# The tester drives every data input, rst_n and scan_en among them, and samples every output at scan_clk.
 source /opt/signoff/sdc.tcl
-set tester_inputs [get_ports {scan_in[*] rst_n in_data[*] in_valid[*] hresetn hsel haddr[*] htrans[*] hwrite hsize[*] hburst[*] hprot[*] hmastlock hready hwdata[*]}]
+set tester_inputs [get_ports {scan_in[*] scan_en rst_n in_data[*] in_valid[*] hresetn hsel haddr[*] htrans[*] hwrite hsize[*] hburst[*] hprot[*] hmastlock hready hwdata[*]}]
 set tester_outputs [get_ports {scan_out[*] out_data[*] out_valid[*] hrdata[*] hreadyout hresp}]
 set outside [at_mean_arrival scan_clk]
 set_input_delay {*}$outside -max 2000 $tester_inputs

@@ -519,6 +519,11 @@ is moved up the tree or given delay buffers until the mean arrival of its
 registers is within about 15 ps of the ungated registers'. From the tree on,
 the flow leaves ``scan_en`` free, so that its buffer tree is built and hold
 repair covers the shift paths. Sign-off's functional mode holds it at 0 again.
+The shift mode leaves it free at both levels, with an input budget against
+``scan_clk`` (half the period at the lane, the tester's 2.0 ns at the top), so
+its switching into and out of shift is timed to every scan flop and clock gate
+test input, and flat timing checks the top's delivery against the lane's
+budget at its pin.
 
 Floorplan
 ---------
@@ -650,7 +655,9 @@ failure or when it cannot read its input.
    * - Flat timing across the hierarchy
      - ``scripts/flat_timing.tcl``, ``make flat-timing``
      - The top's and the lanes' netlists and parasitics in one sta session for
-       each corner and mode.
+       each corner and mode. Negative setup or hold slack, in all paths or in
+       those across the lane boundary, fails, and so does any unconstrained
+       endpoint.
 
 The band of 3 points around 52% and the channel rule after routing are ours,
 since the specification gives only the targets. A database counts as routed

@@ -23,9 +23,9 @@ flat-timing: $(if $(filter $(FLAT_LANE_VIEWS)/%,$(FLAT_LANE_NETLIST) $(FLAT_LANE
 				FLAT_LANE_NETLIST=$(FLAT_LANE_NETLIST) FLAT_LANE_SPEF=$(FLAT_LANE_SPEF) \
 				FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
 				sta -no_splash -threads $(FLAT_THREADS) -exit $(PROJECT)/scripts/flat_timing.tcl \
-				> $(FLAT_BUILD)/$${corner}_$${mode}.rpt 2>&1 \
-			|| { tail -5 $(FLAT_BUILD)/$${corner}_$${mode}.rpt; status=1; }; \
-			grep -A12 "^== flat timing" $(FLAT_BUILD)/$${corner}_$${mode}.rpt || status=1; \
+				> $(FLAT_BUILD)/$${corner}_$${mode}.rpt 2>&1 || status=1; \
+			sed -n '/^== flat timing/,/^== worst/{/^== worst/!p}' $(FLAT_BUILD)/$${corner}_$${mode}.rpt; \
+			grep "^flat_timing:" $(FLAT_BUILD)/$${corner}_$${mode}.rpt || { tail -3 $(FLAT_BUILD)/$${corner}_$${mode}.rpt; status=1; }; \
 		done; \
 	done; \
 	exit $$status

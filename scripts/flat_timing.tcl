@@ -6,7 +6,8 @@ set path_count [expr {[info exists ::env(FLAT_PATHS)] ? $::env(FLAT_PATHS) : 10}
 set started [clock seconds]
 
 proc fail {message} {
-  puts "FAIL flat_timing: $message"
+  puts "FAIL: $message"
+  puts "flat_timing: FAIL, the input could not be read"
   exit 1
 }
 
@@ -154,38 +155,6 @@ if {[dict size $by_level] || [llength $partial]} {
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
-# In shift mode the constraints hold scan_en at 1, and OpenSTA passes no clock edge through an ICG whose test pin
-# is held at 1, which would leave every register behind a clock gate untimed. Through buffers, scan_en reaches
-# only the scan flops' and the clock gates' SE pins, so the value moves from the port to the flops' pins, and
-# each clock gate passes its clock as the open gate that it is in this mode.
-if {$mode eq "shift"} {
-  set queue [list [[sta::top_instance] find_pin scan_en]]
-  set flop_enables {}
-  set gate_enables 0
-  while {[llength $queue]} {
-    set pins [[lindex $queue 0] connected_pin_iterator]
-    set queue [lrange $queue 1 end]
-    while {[$pins has_next]} {
-      set pin [$pins next]
-      if {![$pin is_load] || [$pin is_hierarchical]} continue
-      set cell [get_property [$pin instance] ref_name]
-      set port [get_property $pin lib_pin_name]
-      if {[regexp {^(BUF|HB)} $cell]} {
-        lappend queue [get_pins -of_objects [$pin instance] -filter "direction == output"]
-      } elseif {[regexp {^SDFH} $cell] && $port eq "SE"} {
-        lappend flop_enables $pin
-      } elseif {[regexp {^ICG} $cell] && $port eq "SE"} {
-        incr gate_enables
-      } else {
-        fail "scan_en reaches [get_full_name $pin] of $cell"
-      }
-    }
-    $pins finish
-  }
-  unset_case_analysis [get_ports scan_en]
-  set_case_analysis 1 $flop_enables
-  puts "scan_en held at [llength $flop_enables] scan flop pins, $gate_enables clock gates left switching"
-}
 # The SRAMs have only a typical view. The top's constraints need no derate for them, since at the top they
 # sit inside the lanes' views, so they take the lane constraints' 10% here.
 set history_ram [get_lib_cells */fakeregfile_64x64]
@@ -289,6 +258,31 @@ foreach name {lane_to_lane top_to_lane lane_to_top} {
   puts [format "%-16s %12s %12s" $name [lindex [dict get $boundary $name max] 0] [lindex [dict get $boundary $name min] 0]]
 }
 
+# CHECKS
+set failures 0
+proc check {condition text} {
+  if {[uplevel 1 [list expr $condition]]} {
+    puts "pass: $text"
+  } else {
+    puts "FAIL: $text"
+    incr ::failures
+  }
+}
+puts ""
+check {$setup_wns >= 0} "setup WNS $setup_wns ps, TNS $setup_tns ps"
+check {$hold_wns >= 0} "hold WNS $hold_wns ps, TNS $hold_tns ps"
+foreach name {lane_to_lane top_to_lane lane_to_top} {
+  foreach {delay label} {max setup min hold} {
+    set slack [lindex [dict get $boundary $name $delay] 0]
+    if {$slack eq "none"} {
+      check 0 "$name $label: no path found"
+    } else {
+      check {$slack >= 0} "$name $label slack $slack ps"
+    }
+  }
+}
+check {$unconstrained == 0} "$unconstrained unconstrained endpoints"
+
 # REPORTS
 foreach delay {max min} {
   puts "\n== worst $delay paths"
@@ -304,3 +298,9 @@ foreach name {lane_to_lane top_to_lane lane_to_top} {
 puts "\n== unconstrained endpoints"
 puts $unconstrained_text
 step done
+
+if {$failures} {
+  puts "flat_timing: FAIL at $corner $mode, $failures checks failed"
+  exit 1
+}
+puts "flat_timing: PASS at $corner $mode"

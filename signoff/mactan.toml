@@ -23,7 +23,7 @@ sdc = ["constraints/mactan_shift.sdc"]
 # PORTS
 # In shift mode the tester drives and samples every data port against scan_clk.
 [[timing.port]]
-name = ["scan_in", "rst_n", "in_data", "in_valid", "hresetn", "hsel", "haddr", "htrans", "hwrite", "hsize", "hburst", "hprot", "hmastlock", "hready", "hwdata"]
+name = ["scan_in", "scan_en", "rst_n", "in_data", "in_valid", "hresetn", "hsel", "haddr", "htrans", "hwrite", "hsize", "hburst", "hprot", "hmastlock", "hready", "hwdata"]
 modes = ["shift"]
 input_ns = [0.0, 2.0]
 
