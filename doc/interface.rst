@@ -224,10 +224,10 @@ ERROR uses the two-cycle response of AHB-Lite: ``hresp`` high with
      - ERROR
 
 A write to a read-only register is ignored and answered OKAY. Reserved bits
-read as zero and ignore writes. ``hrdata`` is zero for writes, ERROR responses
-and idle cycles. A register field narrower than 32 bits takes the low bits of
-the written word and then passes its limiter, so 0x8000_03E8 written to
-``SEC_DELAY`` gives 1,000. Only ``SEC_GAIN`` takes the whole word as a signed
+read as zero and ignore writes. ``hrdata`` is zero for writes, ERROR responses,
+idle cycles and data phases of other slaves. A register field narrower than 32
+bits takes the low bits of the written word and then passes its limiter, so
+0x8000_03E8 written to ``SEC_DELAY`` gives 1,000. Only ``SEC_GAIN`` takes the whole word as a signed
 value.
 
 Top registers
@@ -261,7 +261,9 @@ Top registers
      - RO
      - 
      - [0] core ready (the core is out of reset, as seen in hclk), [1] bridge
-       busy
+       busy (a core-side access is in the bridge, from its data phase until
+       the handshake has returned to idle as seen in hclk, and never during
+       the 32-cycle discard after ``hresetn``)
 
 Correlator registers
 ~~~~~~~~~~~~~~~~~~~~
@@ -289,7 +291,8 @@ Correlator registers
      - ``CORR_STATUS``
      - RO
      - 0
-     - [0] done, [1] counting, [27:16] blocks counted in this window
+     - [0] done, [1] counting (enable set, the restart past and done clear),
+       [27:16] blocks counted in this window
    * - 0x0200 + 4 k, k = 0 to 63
      - ``CORR_COUNT[k]``
      - RO
@@ -432,8 +435,10 @@ Requests that meet
      - Outcome
    * - Bus write of a parameter and an adaptation step of it in the same clk
        cycle
-     - The write wins and the step is lost. The powers unit captures the
-       written value at the next advance.
+     - The write wins and the step of that parameter is lost. The section's
+       other parameters still step at that edge, and the restart (next row)
+       follows at the next advance. The powers unit captures the written value
+       at the next advance.
    * - Bus write of ``SEC_CTRL``, ``SEC_DELAY``, ``SEC_DECAY`` or
        ``SEC_GAIN`` during a period or with a step pending
      - The written value stands. At the next advance after the write's clk
@@ -463,7 +468,8 @@ Requests that meet
        starts again with the block copied at the first advance with both set
        and no restart (a write of ``SEC_CTRL`` restarts, above).
        The period then running still ends at the next block B with B + 1 a
-       multiple of 2^N, so its first step may count fewer than 2^N blocks.
+       multiple of 2^N and its copy valid, so its first step may count fewer
+       than 2^N blocks.
    * - ``LANE_CTRL`` N written during a period
      - Blocks already copied keep their last-of-period flags. Blocks copied
        afterwards take the new N, so the running period ends at the first
@@ -492,6 +498,10 @@ Requests that meet
    * - An access in the first hclk cycle after ``hresetn`` rises
      - Accepted. A core-side access is held with wait states until the core
        half has finished discarding stale responses (below).
+   * - A core-side write accepted before ``hresetn`` asserts and cut off by it
+     - The write may or may not take effect. It does if its request reached
+       the core half before the synchronized ``hresetn`` copy, and not
+       otherwise.
 
 Resets
 ------
@@ -512,28 +522,39 @@ Resets
        correlator, core half of the bridge. Pure data registers (samples,
        chain payloads, window words) and the bridge's response data have no
        reset and are never used while their valid bit is clear.
-     - ``STATUS[0]`` falls within 3 hclk cycles. Core-side accesses get ERROR,
+     - ``STATUS[0]`` falls within 3 hclk cycles of ``rst_n`` falling.
+       Core-side accesses get ERROR,
        a waiting one ends with ERROR. Top registers keep working.
      - Samples: the first block with ``in_valid`` in the cycle after the
        release reaches the lanes (6 clk cycles after ``rst_n`` rises). Bus:
        the first core-side access after ``STATUS[0]`` rises.
    * - ``hresetn`` alone
      - 2 hclk cycles
-     - Every hclk register: the AHB half of the bridge, ``SCRATCH``. The core
-       half of the bridge is reset by its synchronized copy.
+     - Every hclk register but the core-ready copy: the AHB half of the
+       bridge, ``SCRATCH``. The core half of the bridge is reset by its
+       synchronized copy. ``STATUS[0]`` is
+       not reset by ``hresetn``, so it keeps its value and reads one in the
+       first cycle after it when the core is up.
      - The sample path, lanes and correlator run on. After the copy releases,
        the core half discards chain responses and issues no request for 32
        clk cycles.
-     - The first hclk cycle after ``hresetn`` rises (core-side transfers then
-       wait out the 32 cycles).
+     - The first hclk cycle after ``hresetn`` rises (every core-side transfer,
+       the correlator's included, waits out the 32 cycles).
    * - Both together
      - 20 ns
      - Everything above
      - 
      - As above, each on its own clock
 
-The core reset reaches every clk register 4 clk cycles after ``rst_n`` falls
-and leaves all of them on the same clk edge, 6 clk cycles after ``rst_n`` rises
-(2 synchronizer stages, a 2-stage balanced tree at the top, and 2 stages in
-each lane). A sample block that enters a lane while its reset is asserted is
-dropped: ``out_valid`` stays low for it.
+The core reset passes 2 synchronizer stages, a 2-stage balanced tree at the
+top and 2 stages in each lane. Counting the first clk edge after ``rst_n``
+changes as edge 1, the registers of a branch of the tree (a lane, or the top's
+own clk logic) are in reset from edge 5, or from edge 6 where that branch
+resolves the fall one edge late. The synchronizer clears its output as soon as
+``rst_n`` falls, and the first stage of each of the nine branches samples that
+fall on its own, so lanes can enter reset one cycle apart, and the bridge and
+correlator a cycle before or after the lanes. Release is common, because the
+synchronizer releases on a clk edge: all clk registers leave reset together,
+and the first block kept is the one sampled at edge 7. A sample block that
+enters a lane while its reset is asserted is dropped: ``out_valid`` stays low
+for it.

@@ -80,19 +80,11 @@ Shifts written ``>>>`` are arithmetic, so they round towards minus infinity.
 Error budget
 ~~~~~~~~~~~~
 
-We size the widths so that arithmetic error in the correction stays below a
-quarter of an LSB while a tail of the largest gain decays over hundreds of
-symbols.
+The widths hold every value that the formulas of "Sections" produce, so the
+arithmetic error of the correction comes only from their truncations.
 
 - The gain LSB of 1/64 LSB gives an adaptation dither of 2/64 LSB per unit
   decision, 0.1 LSB on a +-3 decision.
-- Each group value is a state product plus up to 13 table terms. Each is
-  truncated once at 1/64 LSB, so the sum is at most 14/64 = 0.22 LSB low before
-  the final rounding.
-- The powers are truncated to 12 bits at every multiply. After 26 chained
-  multiplies the relative error of A^26 is below 26/4096 = 0.6%, which on the
-  largest state that the loop carries near its bound is below the state's own
-  truncation once it has decayed.
 - The gain and decay registers and adaptation can reach g = 511 at a_max on
   any channel, so the loop does not saturate and its widths hold the largest
   state instead. Every term is at most T_0 = 1,022 in size and a group sum at
@@ -106,6 +98,72 @@ symbols.
 - a_max = 4,064/4,096 = 0.992 per symbol bounds the group decay at
   A = 0.969, which keeps the loop stable with truncation and bounds the tail's
   time constant at 128 symbols.
+
+We measure the error of one section against the exact tail at four-symbol
+resolution, tau_j = A tau_(j-1) + 2 g n_j in units of 1/64 LSB with
+A = (a / 4096)^4, before the final rounding of the correction, which adds up
+to half an LSB.
+
+- A table entry T_p is truncated once (T_0 = 2 g is exact), but a term is
+  n T_p with |n| up to 6, so a term can be up to 6 units low, and w_B[j]
+  holds j such terms.
+- Every multiply of the power chain truncates, so P_k / 4096 falls short of
+  A^k by e_k / 4096. Over every a from 0 to 4,064, e_1 < 2.8, e_13 < 21.2,
+  e_26 < 23.4 and no e_k reaches 23.6. A power error scales whatever it
+  multiplies, so a term loses up to 2 |g| |n| e_p / 4096 more, a state
+  product |s| e_(j+1) / 4096, and the loop |s| e_26 / 4096 + |v| e_13 / 4096.
+- The loop's error e(B) obeys |e(B)| <= A^26 |e(B-2)| + r, where r holds the
+  loop's one truncation, its two power errors and the term errors of v(B-2)
+  and v(B-1). It therefore stays below r / (1 - A^26), at most 1.8 r.
+
+With sigma the largest |s| that the section carries and nu the largest |v|,
+the error of group j is bounded, in units of 1/64 LSB, by
+
+    E_w(j) = 6 sum over p = 1 to j of (1 + 2 |g| e_p / 4096)
+
+    E_s = (1 + (1 + A^13) E_w(12) + (sigma e_26 + nu e_13) / 4096) / (1 - A^26)
+
+    |tau_B[j] - t_B[j]| <= A^(j+1) E_s + sigma e_(j+1) / 4096 + 1 + E_w(j)
+
+The exact block sum is the exact s(B + 1) - A^13 s(B), so nu is at most the
+smaller of 6 (|T_0| + ... + |T_12|) and (1 + A^13) (sigma + E_s) + E_w(12),
+which the figures below take. The bound grows with the state by about 1 LSB
+per 100 LSB. Its largest value over every a from 0 to 4,064 and every group,
+in LSB:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gain |g|
+     - |s| up to 32 LSB
+     - |s| up to 128 LSB
+     - |s| up to the state bound (3,689 LSB)
+   * - 25
+     - 4.0
+     - 4.8
+     - 38.7
+   * - 64
+     - 4.4
+     - 5.5
+     - 39.6
+   * - 128
+     - 5.2
+     - 6.9
+     - 41.0
+   * - 256
+     - 7.0
+     - 8.8
+     - 43.9
+   * - 511
+     - 10.8
+     - 12.4
+     - 49.6
+
+A tail inside the sample range therefore stays within 12.4 LSB of the exact
+tail before rounding, and within 4.8 LSB for gains up to 25. With exact powers
+the same bound would be 4.4 LSB at a_max, so the truncations of the table and
+the loop set the error of small gains, and the power chain its growth with the
+gain and the state. The bound holds for any decisions.
 
 Lane pipeline
 -------------
@@ -268,7 +326,9 @@ Correction. For each group j the correction is
 
     c_B[j] = sat10( (sum over enabled sections of t_B[j] + 32) >>> 6 )
 
-and it applies to the four symbols of group j.
+and it applies to the four symbols of group j. A section's values are masked
+as soon as its enable is written clear, so a write that clears it before the
+slice of block X removes the section from the correction of block X + 1 on.
 
 Stage timing. The arithmetic of block B happens at fixed advances, and each
 step reads the table that is active at that advance:
@@ -391,10 +451,10 @@ count, and after reset the first that can count is the first block whose 52
 centre symbols are all written.
 
 Period end. The period is 2^N valid blocks (N from ``LANE_CTRL``). Block B is
-the last of a period when B + 1 is a multiple of 2^N. We decide this at the
-copy advance B + 1 from the block number since reset and N as they stand before
-that edge, and the flag travels with block B, so a new N applies to the blocks
-copied after it is written.
+the last of a period when B + 1 is a multiple of 2^N and its copy is valid.
+We decide this at the copy advance B + 1 from the block number since reset and
+N as they stand before that edge, and the flag travels with block B, so a new
+N applies to the blocks copied after it is written.
 
 Step. The step passes the limiter of the interface note:
 
@@ -427,7 +487,8 @@ stages of the section clear as above and the mark clears. A pending step is
 lost, and the counts of the period restart with the block copied at the
 advance after that one, so a step never applies counts taken with the
 parameters that the write replaced. A write at the same clk edge as a step
-still wins over the step. Writes of ``LANE_CTRL``, ``DECAY_MIN`` and
+wins over the step of the parameter that it writes, and the section's other
+parameters still step at that edge. Writes of ``LANE_CTRL``, ``DECAY_MIN`` and
 ``DECAY_MAX`` do not restart. The reference model applies writes between
 blocks, so a write before the slice of block X clears the four stages at the
 advance of block X.
@@ -474,9 +535,14 @@ domain uses it directly as a synchronous reset and accepts a transfer in the
 first cycle after it. ``rst_n`` is asynchronous. It passes a two-stage
 synchronizer of ``DFFASRHQNx1`` cells (bypassed in test mode) and a balanced
 two-stage register tree at the top, and each lane registers its ``rst_n`` pin
-and distributes it through one more stage, so every clk register enters reset
-4 cycles after ``rst_n`` falls and leaves it on one edge, 6 cycles after
-``rst_n`` rises. A copy of each reset is synchronized into the other domain for
+and distributes it through one more stage. The synchronizer clears its output
+as soon as ``rst_n`` falls, and the first stage of each of the nine branches
+(lanes 0 to 7 and the top's own clk logic) and the core-ready register sample
+that fall on their own. Counting the first clk edge after ``rst_n`` changes as
+edge 1, a branch is in reset from edge 5, or from edge 6 where it resolves the
+fall one edge late, so lanes can enter reset one cycle apart. Release is
+common, since the synchronizer releases on a clk edge, and the first block
+kept is the one sampled at edge 7. A copy of each reset is synchronized into the other domain for
 the bridge and for ``STATUS[0]``. The minimum ``rst_n`` of 20 ns is three hclk
 periods (so the AHB side always sees it) plus the 6-cycle tree. The minimum
 ``hresetn`` of 2 hclk cycles is 8 clk cycles, which the two-flop copy always

@@ -73,9 +73,10 @@ line beginning with ``BENCH FAIL``, and the run stops after 20 of them.
 Core reset window
 ~~~~~~~~~~~~~~~~~
 
-The interface note gives the entry into reset as 4 clk cycles after ``rst_n``
-falls, which an asynchronous fall can place on either of two edges. Let e be
-the first clk edge after the fall. The checker judges the outputs sampled up
+The interface note puts a lane in reset from the fifth clk edge after
+``rst_n`` falls, or from the sixth where its branch resolves the fall one edge
+late, so lanes can enter reset one cycle apart. Let e be the first clk edge
+after the fall. The checker judges the outputs sampled up
 to e + 2 strictly. From e + 3 to e + 5 a lane may show its block or drop it,
 but a block shown after a dropped one fails. From e + 6 until 10 edges after
 ``rst_n`` rises, ``out_valid`` must stay low. The bench sends no block in that
