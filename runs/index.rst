@@ -599,3 +599,13 @@ tree. A dash means the stage was not reached or the figure does not apply.
      - pass (1,043 of 5,215 windows)
      - 35,320 cells, 696.2 mW, 1.04% IR drop, 1 slew pin over
      - top_t6.rst
+   * - Trial tops on lane r11's placed and tree views, shift mode and flat timing
+     - 216e144
+     - tree (top and lane), estimated parasitics
+     - -107.9 (flat, SS func)
+     - -175.9 (flat, SS func)
+     - -107.3 ps (flat, FF shift)
+     - 
+     - 
+     - 2,003 endpoints timed from scan_en; flat script FAIL, exit 1
+     - shift_scan_en.rst

@@ -59,7 +59,9 @@ command `signoff`, which is the project's only sign-off. Only a run that ends in
 SIGNOFF PASS is signed off.
 
 The lane's detailed routing needs about 50 GB of memory, more than the build
-machine's 47 GB, so that machine has 40 GB of swap besides. CI does not route.
+machine's 47 GB, so that machine needs about 40 GB of swap besides, and no
+other large job beside it: a flat timing session takes 17 GB, and two of them
+beside the routing ran the machine out of memory. CI does not route.
 
 ## Status
 
@@ -75,7 +77,12 @@ RTL from synthesis on the views of lane run r9 with the flow of commit
 a3e8e38, with a whole sign-off run, flat timing at both corners in both
 modes, the routed-netlist simulations and our target scripts
 (runs/top_t6.rst). Neither level has had a build with the slew fixes of
-commits 85aed94 and 94622df. The bench, coverage and mutant figures are of
+commits 85aed94 and 94622df, or with the shift constraints of commit 216e144,
+which leave `scan_en` free at the top with the tester's budget, and the flat
+timing script of that commit, which now fails on a negative slack or an
+unconstrained endpoint (runs/shift_scan_en.rst). The figures of runs r10 and
+t6 come from a build machine that has since been replaced, and the lane is
+being built again from synthesis (run r11). The bench, coverage and mutant figures are of
 this revision's RTL and bench (commit 1f567b4, and the whole run of run t6).
 Earlier figures name their run.
 
@@ -203,7 +210,15 @@ Open, each with its row in signoff/pending where the sign-off command judges it:
   timing may show lane misses that the lane's own sign-off does not.
 - Flat timing of run t6 misses hold at FF in shift by 1.5 ps on
   `in_data[1270]` into lane 3, where the top's sign-off on the views passes,
-  and reads run r9's own hold misses inside every lane.
+  and reads run r9's own hold misses inside every lane. The flat script of
+  commit 216e144 fails on such figures, and was seen to fail on the lane of
+  run r11 and a trial top after their tree stages; it has not run on a routed
+  build since.
+- The top's shift mode times `scan_en` since commit 216e144. On trial builds
+  it reached the 8 lane `scan_en` pins and 1,995 scan enables of the top, and
+  it also times the scan flops' D inputs in shift, which took 2,775 hold
+  buffers after the tree of a trial top. No routed top or sign-off run has
+  these constraints yet (runs/shift_scan_en.rst).
 - The top cannot pass the levels check while the lane is not signed off.
 - The reset branch of lane 7 crosses the row in two register hops, each
   close to a full cycle at SS. Runs t4 and t6 met it only after the
