@@ -609,3 +609,23 @@ tree. A dash means the stage was not reached or the figure does not apply.
      - 
      - 2,003 endpoints timed from scan_en; flat script FAIL, exit 1
      - shift_scan_en.rst
+   * - Lane r11, from synthesis with the ECO's slew repair, to GDS and views
+     - 216e144
+     - detailed routing (six passes, 103.4 min), ECO (reroute seven passes, 112.5 min), GDS, views
+     - -55.2 (global route)
+     - -4.36
+     - +8.9 ps (global route)
+     - 0
+     - 0 routing violations
+     - 31 ECO slew buffers, 1,159 ECO hold buffers, 1,111 cells to SLVT
+     - lane_r11.rst
+   * - Lane r11, whole sign-off run
+     - 216e144
+     - signoff run --record (154 min), SIGNOFF OPEN on size
+     - +0.4
+     - 0
+     - +14.5 ps (SS), +3.0 ps (FF)
+     - 
+     - pass (123 of 612 windows)
+     - 178,857 cells, 86.1 mW, 1.37% IR drop, no slew pin over
+     - lane_r11.rst

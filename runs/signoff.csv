@@ -16,15 +16,15 @@ mactan,timed_endpoints,24446
 mactan,wire_length_um,222405
 mactan_lane,bench_cycles,12127
 mactan_lane,bench_symbols_per_cycle,416
-mactan_lane,cell_area_um2,22453.4
-mactan_lane,core_area_um2,53187.8
-mactan_lane,die_area_um2,55315.4
+mactan_lane,cell_area_um2,23295.2
+mactan_lane,core_area_um2,54965.4
+mactan_lane,die_area_um2,57130.3
 mactan_lane,excepted_endpoints,0
 mactan_lane,exceptions,1
-mactan_lane,hold_slack_ns,0.002788
+mactan_lane,hold_slack_ns,0.003003
 mactan_lane,period_ns,0.9788
-mactan_lane,power_mw,85.3111
-mactan_lane,setup_slack_ns,0.000621
-mactan_lane,synth_cells,160521
-mactan_lane,timed_endpoints,68070
-mactan_lane,wire_length_um,1.16932e+06
+mactan_lane,power_mw,86.1079
+mactan_lane,setup_slack_ns,0.00044
+mactan_lane,synth_cells,167226
+mactan_lane,timed_endpoints,68670
+mactan_lane,wire_length_um,1.22312e+06
