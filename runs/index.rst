@@ -629,3 +629,13 @@ tree. A dash means the stage was not reached or the figure does not apply.
      - pass (123 of 612 windows)
      - 178,857 cells, 86.1 mW, 1.37% IR drop, no slew pin over
      - lane_r11.rst
+   * - Top t7, from synthesis on lane r11's views with scan_en free in shift, ECO, second finish
+     - 216e144
+     - GDS, hand-off views (detailed routing five passes, 40.2 min)
+     - -67.4 (global route)
+     - -0.10
+     - +10.0 ps (FF, global route)
+     - 0
+     - 0 routing violations
+     - 1,908 ECO hold buffers, 221,448 um of wire, setup +2.0 ps and hold +9.2 ps at the flow's finish
+     - top_t7.rst
