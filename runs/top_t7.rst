@@ -79,11 +79,12 @@ second reset stage from 456 ps (our extraction) below the limit:
 These are the flow's own figures with its extraction. Run t7 has had no
 sign-off run and no flat timing yet.
 
+Picture: runs/top_t7.png (``make top-picture TOP_PICTURE_STAGE=6_final``).
+
 Not run or open
 ---------------
 
 - The whole sign-off run of the top, which shows the shift mode's timing of
   ``scan_en`` at both corners, and flat timing of run t7 with run r11's
   lanes at both corners and modes.
-- Our scripts, the routed-netlist simulations and the picture of the routed
-  top.
+- Our scripts and the routed-netlist simulations of the top.
