@@ -1,19 +1,19 @@
 name,figure,value
 mactan,bench_cycles,12127
 mactan,bench_symbols_per_cycle,416
-mactan,cell_area_um2,3847.98
+mactan,cell_area_um2,3860.45
 mactan,core_area_um2,510204
 mactan,die_area_um2,518097
 mactan,excepted_endpoints,203
-mactan,exceptions,14
-mactan,hold_slack_ns,0.009016
+mactan,exceptions,13
+mactan,hold_slack_ns,0.009238
 mactan,max_delays_ns,7.9576
 mactan,period_ns,0.9788
-mactan,power_mw,696.215
-mactan,setup_slack_ns,0.003316
+mactan,power_mw,702.673
+mactan,setup_slack_ns,0.00201
 mactan,synth_cells,17934
-mactan,timed_endpoints,24446
-mactan,wire_length_um,222405
+mactan,timed_endpoints,26449
+mactan,wire_length_um,222718
 mactan_lane,bench_cycles,12127
 mactan_lane,bench_symbols_per_cycle,416
 mactan_lane,cell_area_um2,23295.2

@@ -49,9 +49,9 @@ gds = "$top_build/lane_views/mactan_lane.gds"
 lib = { slow = "$top_build/lane_views/mactan_lane_SS.lib", typical = "$top_build/lane_views/mactan_lane_TT.lib", fast = "$top_build/lane_views/mactan_lane_FF.lib" }
 
 # POWER
-# Each lane draws what its own sign-off run gives at TT (run r8), which the top's power and IR drop need.
+# Each lane draws what its own sign-off run gives at TT (run r11), which the top's power and IR drop need.
 [power]
-macro_mw.mactan_lane = 85.3
+macro_mw.mactan_lane = 86.1
 
 # STRUCTURE
 [[allow]]
@@ -71,10 +71,12 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "the core reset is asynchronous and passes the reset synchronizer"
 
+# In shift mode the tester drives hresetn against scan_clk like rst_n, and the shift constraints time it.
 [[crossing]]
 scheme = "reset"
 from = ["hresetn"]
 to = ["u_bridge_core.u_hresetn_sync.first_stage"]
+modes = ["func"]
 reason = "the AHB reset enters the core clock domain through the bridge's two-stage synchronizer"
 
 [[crossing]]
