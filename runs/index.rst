@@ -639,3 +639,23 @@ tree. A dash means the stage was not reached or the figure does not apply.
      - 0 routing violations
      - 1,908 ECO hold buffers, 221,448 um of wire, setup +2.0 ps and hold +9.2 ps at the flow's finish
      - top_t7.rst
+   * - Top t7, whole sign-off run (hresetn's reset crossing in the functional mode only)
+     - 216e144
+     - signoff run --record (156 min), SIGNOFF OPEN on levels
+     - +2.0
+     - 0
+     - +9.2 ps (FF, both modes)
+     - 
+     - pass (1,043 of 5,215 windows)
+     - 35,482 cells, 702.7 mW, 1.05% IR drop, no slew pin over, shift setup +3,176.4 ps from scan_en
+     - top_t7.rst
+   * - Flat timing of top t7 with lane r11
+     - 216e144
+     - make flat-timing, four sessions of 27 to 33 min
+     - +0.4 (SS func)
+     - 0
+     - +2.0 ps (FF shift)
+     - 
+     - 
+     - 0 unconstrained endpoints, PASS in every session
+     - top_t7.rst

@@ -72,22 +72,19 @@ the project's own target scripts and simulations. Its RTL carries the fix of
 review finding R4 (commit 4b27fd1, a 19-bit section state). The routed lane
 is run r11: this RTL from synthesis with the flow of commit 216e144, whose
 ECO repairs slew before timing, and a whole sign-off run on it that ends
-SIGNOFF OPEN with only size open (runs/lane_r11.rst). The routed top that
-has been signed off is run t6: this RTL from synthesis on the views of lane
-run r9 with the flow of commit a3e8e38, with a whole sign-off run, flat
-timing at both corners in both modes, the routed-netlist simulations and our
-target scripts (runs/top_t6.rst). The top has not yet been signed off with
-the shift constraints of commit 216e144, which leave `scan_en` free at the
-top with the tester's budget, and no routed build has had the flat timing
-script of that commit, which fails on a negative slack or an unconstrained
-endpoint (runs/shift_scan_en.rst). Run t7, the top on run r11's views with
-the flow of commit 216e144, is built to GDS and views, with setup +2.0 ps at
-SS, hold +9.2 ps at FF and no slew pin by the flow's own extraction
-(runs/top_t7.rst); its sign-off run and flat timing are open.
-The figures of runs r10 and t6 come from a build machine that has since
-been replaced. The bench, coverage and mutant figures are of this
-revision's RTL and bench (commit 1f567b4, the whole run of run t6, and run
-r11's whole lane run). Earlier figures name their run.
+SIGNOFF OPEN with only size open (runs/lane_r11.rst). The routed top is run
+t7: this RTL from synthesis on run r11's views with the flow of commit
+216e144, whose shift constraints leave `scan_en` free with the tester's
+budget. Its whole sign-off run, with the sign-off configuration of this
+revision, ends SIGNOFF OPEN with only levels open, and times `scan_en` into
+every lane in the shift mode. Flat timing of runs t7 and r11 with the flat
+script of commit 216e144 passes at both corners in both modes, and the
+routed-netlist simulations and our target scripts pass on run t7
+(runs/top_t7.rst).
+The figures of runs r10 and t6 and earlier come from a build machine that
+has since been replaced. The bench, coverage and mutant figures are of this
+revision's RTL and bench (commit 1f567b4, and the whole runs of runs t7
+and r11). Earlier figures name their run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -99,24 +96,24 @@ r11's whole lane run). Earlier figures name their run.
 | Mutants | 26 of 30, 14 of 20 in control logic | top 27 of 30 and 20 of 20, lane 29 of 30 and 19 of 20 (signoff run --only of 1f567b4's RTL and bench) | runs/mutants.rst |
 | Coverage | 90% of lines and branches | top 98.7% and 97.8%, lane 99.9% and 98.4% (signoff run --only of 1f567b4's RTL and bench) | runs/mutants.rst |
 | Lane cells | 26,000 planned (52,000 in the limits) | 167,226 at three sections with the R4 fix (run r9; 160,521 before it, runs r6 to r8); three attempts leave it above 130,000 | runs/lane_size.rst |
-| Top cells, own logic | 14,000 planned (28,000 in the limits) | 17,934 at synthesis (correlator 16,016); 35,320 on the routed top (run t6; run t5 41,733) | runs/top_t6.rst |
+| Top cells, own logic | 14,000 planned (28,000 in the limits) | 17,934 at synthesis (correlator 16,016); 35,482 on the routed top (run t7; run t6 35,320) | runs/top_t7.rst |
 | SRAMs | 80 | 64 (8 a lane at three sections) | runs/lane_synthesis.rst |
 | Lane outline | twice as tall as wide, 52% routed | 170.6 x 334.8 um, 45.8% routed without taps, outside our 49 to 55% band (runs r9 to r11; run r6 164.2 x 324.0 um, 45.7%) | runs/lane_r11.rst |
-| Top outline, channels | about 4.5 to 1, channels at most 12 um | 1481.8 x 349.7 um, 4.24 to 1, channels 10.8 um, no cell but end caps in the channels of the routed top; our floorplan check passes all 58 checks (run t6, with the fix of commit 4d83d7f) | runs/top_t6.rst |
+| Top outline, channels | about 4.5 to 1, channels at most 12 um | 1481.8 x 349.7 um, 4.24 to 1, channels 10.8 um, no cell but end caps in the channels of the routed top; our floorplan check passes all 58 checks (run t7) | runs/top_t7.rst |
 | Lane after clock tree and repair at SS | 979 ps (timed at 978.8) | WNS -40.6 ps, hold +9.9 ps, 5,724 hold buffers (runs r10 and r11; run r9 -39.7 ps and 5,800) | runs/lane_r11.rst |
 | Lane after global route at SS | 979 ps (timed at 978.8) | WNS -55.2 ps, TNS -4.36 ns, hold +8.9 ps, no overflow (runs r10 and r11) | runs/lane_r11.rst |
 | Lane detailed routing | no violations | 0 after six passes, 103.4 min on eight threads, 47.8 GB peak with up to 18 GB of swap; the ECO's full reroute 0 after seven passes, 112.5 min, 47.8 GB (run r11) | runs/lane_r11.rst |
 | Routed lane at sign-off | 979 ps, both modes, every corner | setup +0.4 ps at SS, hold +14.5 ps at SS, +9.3 ps at TT and +3.0 ps at FF in both modes after the ECO and a Vt swap of 1,111 cells; no pin over the slew limit (worst 315.5 ps at SS); SIGNOFF OPEN with 26 checks passing and size open (whole signoff run of run r11) | runs/lane_r11.rst |
 | Lane clock tree | skew and insertion reported | SS 410.2 ps mean insertion, 86.9 ps skew; FF 256.0 ps, 67.3 ps (scripts/clock_report.tcl on run r11); worst clock pin 51.2 ps at TT in the sign-off command's clocks check, which passes (run r11) | runs/lane_r11.rst |
 | Lane IR drop, DRC, LVS | sign-off | IR drop 1.37% (VDD) and 1.16% (VSS) with supplies at the M6 pins, 86.1 mW at TT; DRC passes on 123 of 612 windows (34,135 markers in 15 rules that stock blocks break too, not judged); LVS passes by pin tracing (run r11) | runs/lane_r11.rst |
-| Top after global route on the routed lane's views at SS | 979 ps (timed at 978.8) | WNS -75.8 ps on lane 7's first reset stage, hold +10.0 ps at FF, no overflow (run t6; run t4 -18.8 ps) | runs/top_t6.rst |
-| Top detailed routing | no violations | 0 after five passes, 32.8 min on six threads, 12.1 GB peak; the ECO's full reroute 0 after seven passes, 37 min (run t6) | runs/top_t6.rst |
-| Routed top at sign-off | 979 ps, both modes, every corner | every setup and hold item met in both modes at SS, TT and FF: setup +3.3 ps at SS, hold +30.0, +17.3 and +9.0 ps at SS, TT and FF; one slew pin over the limit, 774 ps into lane 7's second reset stage, whose fix (commit 85aed94) is not built; SIGNOFF FAIL with 27 checks passing, electrical failing and levels open (whole signoff run of run t6 on run r9's views) | runs/top_t6.rst |
-| Top clock tree | skew and insertion reported | clk registers 1,069.0 ps mean insertion and 19.7 ps skew at SS (719.8 and 27.8 ps at FF), lane clock pins 661.9 ps with 4.8 ps spread (3.3 ps at FF), hclk 119.4 ps and 8.6 ps (scripts/clock_report.tcl on run t6) | runs/top_t6.rst |
-| Top IR drop, DRC, LVS | sign-off | IR drop 1.04% against 1.5% with 696.2 mW, DRC passes on 1,043 of 5,215 windows (355,301 markers in 17 rules that stock blocks break too, not judged), LVS passes by pin tracing, since the kit has no LVS deck (run t6) | runs/top_t6.rst |
-| Flat timing, both levels | every corner and mode | run t6 with run r9's lanes: setup met at every corner and mode (+0.9 ps at SS); hold -10.1 ps at SS and -9.4 ps at FF inside every lane (run r9's own misses, mended in run r10); between the levels hold met but for `in_data[1270]` into lane 3 at FF in shift, -1.5 ps (make flat-timing on runs t6 and r9) | runs/top_t6.rst |
-| SLVT share | at most 15% (base) | 0.6% on the routed lane (1,111 of 178,857 cells, run r11; run r10 0.5%), 0.6% on the routed top (215 of 35,320 cells, run t6), 0.5% on the chip of runs t6 and r10 (7,631 of 1,465,936 cells) | runs/lane_r10.rst, runs/top_t6.rst |
-| Scan shift, reset X check | every chain, no control output unknown | pass on the routed netlists: lane 8 chains of 1,657 flops (run r11), top 8 chains of 13,256 flops through the lanes and chain 8 of 1,995 flops (run t6 on run r9) | runs/lane_r11.rst, runs/top_t6.rst |
+| Top after global route on the routed lane's views at SS | 979 ps (timed at 978.8) | WNS -67.4 ps on lane 7's first reset stage, hold +10.0 ps at FF, no overflow (run t7; run t6 -75.8 ps) | runs/top_t7.rst |
+| Top detailed routing | no violations | 0 after five passes, 40.2 min on eight threads, 12.2 GB peak; the ECO's full reroute 0 after six passes, 42 min (run t7) | runs/top_t7.rst |
+| Routed top at sign-off | 979 ps, both modes, every corner | every setup and hold item met in both modes at SS, TT and FF: setup +2.0 ps at SS, hold +30.3, +17.5 and +9.2 ps at SS, TT and FF; shift setup from `scan_en` to lane 7's `scan_en` pin +3,176.4 ps at SS; no pin over the slew limit (worst 275.3 ps at SS); SIGNOFF OPEN with 28 checks passing and levels open (whole signoff run of run t7 on run r11's views) | runs/top_t7.rst |
+| Top clock tree | skew and insertion reported | clk registers 1,082.9 ps mean insertion and 17.4 ps skew at SS (724.3 and 27.3 ps at FF), lane clock pins 673.2 ps with 5.4 ps spread (6.2 ps at FF), hclk 119.5 ps and 9.7 ps, scan_clk 52.2 ps skew at SS (scripts/clock_report.tcl on run t7) | runs/top_t7.rst |
+| Top IR drop, DRC, LVS | sign-off | IR drop 1.02% (VDD) and 1.05% (VSS) against 1.5% with 702.7 mW, DRC passes on 1,043 of 5,215 windows (354,809 markers in 17 rules that stock blocks break too, not judged), LVS passes by pin tracing, since the kit has no LVS deck (run t7) | runs/top_t7.rst |
+| Flat timing, both levels | every corner and mode | run t7 with run r11's lanes: every check passes at SS and FF in both modes; setup +0.4 ps at SS, hold +14.5 ps at SS and +2.0 ps at FF (shift, `in_data[76]` into lane 0), no unconstrained endpoint (make flat-timing on runs t7 and r11) | runs/top_t7.rst |
+| SLVT share | at most 15% (base) | 0.6% on the routed lane (1,111 of 178,857 cells, run r11; run r10 0.5%), 0.4% on the routed top (159 of 35,482 cells, run t7), 0.6% on the chip of runs t7 and r11 (9,047 of 1,466,338 cells) | runs/lane_r11.rst, runs/top_t7.rst |
+| Scan shift, reset X check | every chain, no control output unknown | pass on the routed netlists: lane 8 chains of 1,657 flops (run r11), top 8 chains of 13,256 flops through the lanes and chain 8 of 1,995 flops (run t7 on run r11) | runs/lane_r11.rst, runs/top_t7.rst |
 
 Closed in this revision:
 
@@ -185,14 +182,22 @@ Closed in this revision:
   open: setup and hold are met at SS, TT and FF in both modes, no pin breaks
   the slew limit, and IR drop, power, routing, crossings, the bench and
   mutants pass (runs/lane_r11.rst).
-- The top of this revision's RTL built from synthesis on run r9's views (run
-  t6), with a whole sign-off run in which every setup and hold item passes
-  in both modes, and flat timing with run r9's lanes (runs/top_t6.rst).
+- The top of this revision's RTL built from synthesis on run r11's views
+  (run t7). Its whole sign-off run ends SIGNOFF OPEN with 28 checks passing
+  and only levels open: setup and hold are met at SS, TT and FF in both
+  modes, the shift mode times `scan_en` to every lane's `scan_en` pin and
+  every scan enable and clock gate test input, no pin breaks the slew limit,
+  and crossings, IR drop, power, DRC and LVS pass (runs/top_t7.rst). With
+  run r11, both levels of this RTL have passed their bench, equivalence and
+  timing checks in one build.
 - The fix of review finding R4 in the plan, the model, the RTL and the
   vectors, and bench checks that catch the stream clock gate's reset term and
   the delay hold register, two former mutant survivors.
-- Flat timing of the whole design at both corners and modes, from the top's
-  and the lane's final netlists and parasitics.
+- Flat timing of the whole design from the final netlists and parasitics of
+  runs t7 and r11: every check passes at SS and FF in both modes, with no
+  unconstrained endpoint. The script fails on a negative setup or hold slack,
+  a missing boundary class or an unconstrained endpoint
+  (runs/shift_scan_en.rst, runs/top_t7.rst).
 - Scan shift and four-state reset simulations of both levels on the routed
   netlists, and the target scripts for utilization, channels, outline, SLVT
   share and clock skew on the routed databases, each seen to fail on a
@@ -201,35 +206,13 @@ Closed in this revision:
 
 Open, each with its row in signoff/pending where the sign-off command judges it:
 
-- Top slew. The routed top of run t6 has one pin over the 320 ps limit,
-  774 ps into lane 7's second reset stage. Commit 85aed94 repairs slew in
-  the top's ECO first. In run t7 that repair buffered the net with two cells,
-  and the flow's finishing report shows no pin over the limit; run t7 has
-  not had a sign-off run (runs/top_t6.rst, runs/top_t7.rst).
-- The top of run t6 stands on run r9's views. Run t7 rebuilds it on run
-  r11's views and waits for its sign-off run. RTL freeze is declared once both levels on this RTL have
-  passed their bench, equivalence and timing checks in one build.
-- Lane hold at FF is +3.0 ps on run r11, and flat timing has read hold
-  inside a lane a few picoseconds worse than the lane alone, so the next flat
-  timing may show lane misses that the lane's own sign-off does not.
-- Flat timing of run t6 misses hold at FF in shift by 1.5 ps on
-  `in_data[1270]` into lane 3, where the top's sign-off on the views passes,
-  and reads run r9's own hold misses inside every lane. The flat script of
-  commit 216e144 fails on such figures, and was seen to fail on the lane of
-  run r11 and a trial top after their tree stages; it has not run on a routed
-  build since.
-- The top's shift mode times `scan_en` since commit 216e144. On trial builds
-  it reached the 8 lane `scan_en` pins and 1,995 scan enables of the top, and
-  it also times the scan flops' D inputs in shift, which took 2,775 hold
-  buffers after the tree of a trial top. Run t7 is the first routed top with
-  these constraints: its shift mode's worst setup path after the tree ends
-  at lane 7's `scan_en` pin, and its shift hold repair took 4,093 buffers.
-  No sign-off run has judged them yet (runs/shift_scan_en.rst,
-  runs/top_t7.rst).
+- Hold at FF is thin at both levels: +3.0 ps at the lane's sign-off (run
+  r11), +9.2 ps at the top's (run t7), and +2.0 ps in flat timing from
+  `in_data[76]` into lane 0 in the shift mode (runs/top_t7.rst).
 - The top cannot pass the levels check while the lane is not signed off.
 - The reset branch of lane 7 crosses the row in two register hops, each
-  close to a full cycle at SS. Runs t4 and t6 met it only after the
-  finishing Vt swap (-18.8 and -75.8 ps at global route), so it is a
+  close to a full cycle at SS. Runs t4, t6 and t7 met it only after the
+  finishing Vt swap (-18.8, -75.8 and -67.4 ps at global route), so it is a
   weakness of the floorplan.
 - The lane synthesizes to 160,521 cells at three sections, twice the size
   check's bar of 78,000, and 167,226 with the R4 fix. Three attempts
