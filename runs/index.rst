@@ -659,3 +659,13 @@ tree. A dash means the stage was not reached or the figure does not apply.
      - 
      - 0 unconstrained endpoints, PASS in every session
      - top_t7.rst
+   * - Flat timing of top t7 with lane r11, FF shift, scan_en without input delay
+     - 216e144, shift constraints damaged
+     - one flat session (22 min)
+     - +4,759.9 (FF shift)
+     - 0
+     - +2.0 ps (FF shift)
+     - 
+     - 
+     - 108,299 unconstrained endpoints; flat script FAIL, exit 1
+     - shift_scan_en.rst

@@ -141,12 +141,39 @@ Before the change the same script exited 0 on run t6's flat data with hold
 -10.1 ps at SS and -9.4 ps at FF and 256 unconstrained endpoints in each shift
 session (runs/top_t6.rst).
 
+On the routed design
+--------------------
+
+Runs r11 and t7 are the routed lane and top with these constraints. Their
+sign-off runs and the flat timing of the routed design pass, and the shift
+mode's worst setup path at the top runs from ``scan_en`` to lane 7's
+``scan_en`` pin (runs/lane_r11.rst, runs/top_t7.rst).
+
+To see the script fail on routed data, we ran its FF shift session on runs
+t7 and r11 once more with a copy of the shift constraints from which
+``scan_en`` was taken out of the tester's inputs, so that the port has no
+input delay, as at run t6 (``sta -threads 8`` with ``FLAT_PROJECT`` pointing
+at the copy, 22 minutes):
+
+::
+
+    unconstrained          108299
+    ...
+    FAIL: 108299 unconstrained endpoints
+    flat_timing: FAIL at fast shift, 1 checks failed
+    exit=1
+
+    Warning: There are 108299 unconstrained endpoints.
+      g_lane[0].u_lane/blocks_rst_n$_DFF_P_/SE
+
+With the port free and untimed, every scan enable is unconstrained, where
+run t6, whose constraints held ``scan_en`` at 1, left only the 256 clock gate
+test inputs. With the committed constraints the same session passes with
+none.
+
 Not checked
 -----------
 
-- The routed lane and top with these constraints, their sign-off runs in the
-  shift mode and the flat timing of the routed design. They wait for run r11
-  and the top built on its views.
 - The flat sessions at SS in shift and at FF in func were started and then
   stopped to free memory for the lane's detailed routing, which the first
   two sessions had pushed out of memory (the kernel ended the routing after
