@@ -339,8 +339,10 @@ def offset_lane(seed, blocks, biased, positive=()):
 
 
 def case_correlator_change(sections):
-    """At the pause before block 256 the correlator moves to a new lane and
-    phase, and four lanes take section writes with adaptation on at N = 7.
+    """At the pause before block 256 the correlator moves to a new lane,
+    phase and delay, and four lanes take section writes with adaptation on
+    at N = 7. The new delay holds back the feed of blocks 256 to 265, whose
+    stream 4 taps up to block 261 still come from the old delay.
     Lane 0 has no tail and a +3 LSB error bias. Its section 0, disabled
     until the pause, has blocks 256 to 260 in flight with the cleared
     pipeline, and from block 261 its errors are balanced, so its gain and
@@ -353,7 +355,8 @@ def case_correlator_change(sections):
     rng = np.random.default_rng(7100)
     blocks = 400
     pause_block = 256
-    first_lane, second_lane, feed_delay = 1, 6, 800
+    first_lane, second_lane = 1, 6
+    feed_delay, second_delay = 800, 900
     biased, gain_lane, delay_lane, sign_lane = 0, 2, 3, 4
     swap = pause_block + mm.POWERS_LATENCY
     inputs = []
@@ -375,7 +378,7 @@ def case_correlator_change(sections):
         if lane == first_lane:
             tails = [(feed_delay + 10, 1.2, 0.5), (1500, 0.6, 0.9), (2100, -0.6, 0.9), (2900, 0.4, 0.9)]
         elif lane == second_lane:
-            tails = [(feed_delay + 20, 1.2, 0.6), (feed_delay + 50, -1.0, 0.6),
+            tails = [(second_delay + 20, 1.2, 0.6), (second_delay + 50, -1.0, 0.6),
                      (2000, 0.6, 0.9), (2800, -0.5, 0.9)]
         else:
             tails = random_tails(rng)
@@ -389,6 +392,7 @@ def case_correlator_change(sections):
     sign_address = section_address(sign_lane, 0, mm.SEC_GAIN)
     pause = (pause_block, [
         (mm.CORR_CTRL, correlator_control(second_lane, 1, 7)),
+        (mm.CORR_DELAY, second_delay),
         (section_address(biased, 0, mm.SEC_CTRL), 0x109),
         (gain_address, written[gain_lane][gain_address]),
         (delay_address, written[delay_lane][delay_address]),
