@@ -180,10 +180,12 @@ Runs
        the outputs must stay those of the model without the writes.
    * - correlator_change
      - ``+test=correlator_change``
-     - Traffic paused before block 256, the correlator's lane and phase
-       changed mid-window, and four section writes with adaptation on at
-       N = 7, then traffic resumed 40 cycles after the last response.
-       Counters of the new window against the model. Lane 0 has no tail and
+     - Traffic paused before block 256, the correlator's lane, phase and
+       Dc (800 to 900 UI) changed mid-window, and four section writes with
+       adaptation on at N = 7, then traffic resumed 40 cycles after the last
+       response. Counters of the new window against the model, which counts
+       blocks 268 to 395 of lane 6 after the feed hold (section "Feed delay
+       changed"). Lane 0 has no tail and
        a +3 LSB error bias, and its section 0 is enabled at the pause, so
        blocks 256 to 260 are in flight with the cleared pipeline. Its errors
        are balanced from block 261, and gain and decay must not step at
@@ -273,6 +275,23 @@ three cycles after a write that took another delay or anchor changes the
 block's group sums. The model's self-test confirms that such writes change
 no output at 468 UI and do change some at 520 UI.
 
+Feed delay changed
+~~~~~~~~~~~~~~~~~~
+
+After a change of ``feed_delay`` a lane sends no valid feed word for 10
+blocks (interface note, "Correlator feed"). The lane registers stream 4's
+taps six blocks ahead of the slice, so the first six blocks after the change
+carry decisions read at the old delay with every written flag set, and only
+the hold keeps them out of the counters.
+
+A write of ``CORR_DELAY`` in the setup, before any block, cannot show the
+hold, since the first blocks reach no written history and their feed words are
+invalid anyway. The ``correlator_change`` pause therefore writes Dc from 800
+to 900 UI after 256 blocks, with lane 6's history written. Lane 6's tails sit
+at 920 and 950 UI, candidates 20 and 50 of the new window. Blocks 256 to 265
+of lane 6 are not fed and the window counts blocks 268 to 395. With the
+model's hold set to 0 blocks, 61 of the 64 counters differ.
+
 Design review findings
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -311,7 +330,7 @@ Design review findings
        block, and the model's limiter results of ``final.hex``.
    * - L4
      - correlator_change
-     - Lane change mid-window, counters of the new window.
+     - Lane, phase and Dc changed mid-window, counters of the new window.
    * - R1
      - correlator_change, workload, reset_core, reset_ahb, reset_both, adapt,
        history, scan
@@ -380,6 +399,11 @@ Not covered
   input of every clock gate and the chains are left to the scan insertion
   checks. The ``scan`` run covers the clock muxes and the synchronizer bypass
   with ``scan_en`` low.
+- The feed hold of one lane alone. Only the ``correlator_change`` pause
+  changes Dc with history written, and the correlator then reads lane 6, so
+  a fault in the hold of any other single lane shows in no output. This
+  includes the lane level, whose mutants are drawn in lane 0. A fault in the
+  module, and so in every lane, fails ``correlator_change``.
 - ``STATUS[1]`` set. One master cannot read ``STATUS`` while its own core-side
   access holds the bus, so we only check that the bit is clear with the
   bridge idle.
@@ -408,7 +432,8 @@ Simulation time
 ---------------
 
 We measured each run on this machine with Verilator 5.046, the RTL at three
-sections and the plusargs of the sign-off configuration. Every run uses one
+sections and the plusargs of the sign-off configuration, in the sign-off
+command's bench check on commit 20611c9. Every run uses one
 thread, and the time is its CPU time, since the wall time varies with the
 other load of the machine.
 
@@ -422,7 +447,7 @@ other load of the machine.
    * - workload
      - 12,127
      - 11.9 us
-     - 0.7 s
+     - 0.9 s
    * - gaps
      - 12,830
      - 12.6 us
@@ -430,7 +455,7 @@ other load of the machine.
    * - registers
      - 27,432
      - 26.9 us
-     - 0.7 s
+     - 0.8 s
    * - reset_core
      - 19,046
      - 18.6 us
@@ -446,13 +471,13 @@ other load of the machine.
    * - adapt
      - 16,345
      - 16.0 us
-     - 1.5 s
+     - 1.4 s
    * - correlator
      - 14,232
      - 13.9 us
      - 0.4 s
    * - correlator_change
-     - 11,980
+     - 11,997
      - 11.7 us
      - 0.4 s
    * - history
@@ -468,12 +493,12 @@ other load of the machine.
      - 71.2 us
      - 0.3 s
    * - total
-     - 188,690
+     - 188,707
      - 249.0 us
      - 8.0 s
 
 All runs together stay well within the specification's 40 s. The CPU times
-above were measured in one session. An earlier session read up to three times
+above were measured in one run. An earlier session read up to three times
 as much for the same runs, so they vary with the other load of the machine.
 The ``scan`` run simulates ten times as long per cycle, since ``scan_clk``
 runs at 10 ns. The model runs at about 8,300 clk cycles per second.

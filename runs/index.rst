@@ -669,3 +669,13 @@ tree. A dash means the stage was not reached or the figure does not apply.
      - 
      - 108,299 unconstrained endpoints; flat script FAIL, exit 1
      - shift_scan_en.rst
+   * - Feed hold fault of lane_feed, bench with the Dc write at the correlator_change pause
+     - 20611c9, fault applied in a scratch copy
+     - RTL simulation
+     - 
+     - 
+     - 
+     - 
+     - 
+     - correlator_change fails on the fault, passes without it; mutants top 27 of 30 and 20 of 20, lane 29 of 30 and 19 of 20
+     - mutants.rst

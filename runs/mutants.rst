@@ -191,3 +191,71 @@ loaded again at the advance that marks the next step pending, so a stale
 sign never reaches a step. It still survives, as the proof does not finish
 within its time limit. The correlator stream's anchor flag stays as
 described above.
+
+Feed hold after a delay change
+------------------------------
+
+A fault with the reset condition of the feed hold counter inverted
+(``if (!(!rst_n))`` in ``lane_feed``, in every lane) passed all twelve runs
+of the top's bench on commit b498717. The counter then reads zero in every
+cycle out of reset, so a lane feeds the correlator in the 10 blocks after a
+change of ``feed_delay``, which the interface note forbids. No run changed
+Dc with history written. The one write of ``CORR_DELAY`` came in the setup,
+before any block, where every feed word is invalid for unwritten history
+anyway.
+
+The ``correlator_change`` pause now also writes ``CORR_DELAY`` from 800 to
+900 UI, and lane 6, which the correlator reads from then on, has its tails at
+920 and 950 UI (verification plan, section "Feed delay changed"). The
+generator's model with its hold set to 0 blocks gives other values in 61 of
+the 64 counters. Only the vectors of this case changed, and the RTL and the
+draw are unchanged.
+
+We applied the fault by hand to a copy of the RTL in a scratch checkout and
+ran ``signoff run signoff/mactan.toml --only design,bench`` on it with the
+old and the new vectors:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Vectors
+     - Bench
+   * - none
+     - new
+     - 12 runs ``BENCH PASS``
+   * - hold counter reset inverted, every lane
+     - old (b498717)
+     - 12 runs ``BENCH PASS``
+   * - hold counter reset inverted, every lane
+     - new
+     - ``correlator_change`` fails, 61 counter reads differ
+
+::
+
+   BENCH FAIL correlator_change t=9597.370 ns: NONSEQ  read 0x0200 size 2 (command 254): read 0xfffffffc, expected 0xfffffff6 (mask 0xffffffff)
+
+The read value, -4, is the model's counter 0 without the hold. The sign-off
+command's checks on a clean checkout of the change (commit 20611c9, the CI
+command) give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Draw over all modules
+     - Control logic
+     - Coverage, lines and branches
+   * - ``mactan``
+     - 27 of 30 (bar 26)
+     - 20 of 20 (bar 14)
+     - 98.7% and 97.8%
+   * - ``mactan_lane``
+     - 29 of 30 (bar 26)
+     - 19 of 20, one set aside (bar 14)
+     - 99.9% and 98.4%
+
+The draws did not change, and neither holds this fault. The draw puts a
+mutant in one instance, and the run shows the hold of lane 6 alone. A fault
+in the hold of another single lane, lane 0 of the lane level included, still
+shows in no output, as the verification plan lists under "Not covered".

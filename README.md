@@ -83,8 +83,10 @@ routed-netlist simulations and our target scripts pass on run t7
 (runs/top_t7.rst).
 The figures of runs r10 and t6 and earlier come from a build machine that
 has since been replaced. The bench, coverage and mutant figures are of this
-revision's RTL and bench (commit 1f567b4, and the whole runs of runs t7
-and r11). Earlier figures name their run.
+revision's RTL and bench (the CI command on a clean checkout of commit
+20611c9). The whole sign-off runs of runs t7 and r11, gate-level simulation
+included, ran the bench of commit b498717, whose `correlator_change` case
+kept Dc at the pause. Earlier figures name their run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -92,9 +94,9 @@ and r11). Earlier figures name their run.
 | ECO trial clock, placed lane | 941 ps reported | WNS -41.5 ps | runs/lane_pipeline.rst |
 | Core clock, placed top at SS | 979 ps, within 5% after placement | WNS -3.2 ps (hclk +1,423 ps) | runs/top_place.rst |
 | Symbols per cycle, eight lanes | at least 416 | 416 | runs/bench.rst |
-| Bench runs | under 40 s of simulation | 12 runs, 249 us simulated, 8.0 s of CPU time (1f567b4) | doc/verification.rst |
-| Mutants | 26 of 30, 14 of 20 in control logic | top 27 of 30 and 20 of 20, lane 29 of 30 and 19 of 20 (signoff run --only of 1f567b4's RTL and bench) | runs/mutants.rst |
-| Coverage | 90% of lines and branches | top 98.7% and 97.8%, lane 99.9% and 98.4% (signoff run --only of 1f567b4's RTL and bench) | runs/mutants.rst |
+| Bench runs | under 40 s of simulation | 12 runs, 249 us simulated, 8.0 s of CPU time (signoff run --only bench on 20611c9) | doc/verification.rst |
+| Mutants | 26 of 30, 14 of 20 in control logic | top 27 of 30 and 20 of 20, lane 29 of 30 and 19 of 20 (the CI command on 20611c9) | runs/mutants.rst |
+| Coverage | 90% of lines and branches | top 98.7% and 97.8%, lane 99.9% and 98.4% (the CI command on 20611c9) | runs/mutants.rst |
 | Lane cells | 26,000 planned (52,000 in the limits) | 167,226 at three sections with the R4 fix (run r9; 160,521 before it, runs r6 to r8); three attempts leave it above 130,000 | runs/lane_size.rst |
 | Top cells, own logic | 14,000 planned (28,000 in the limits) | 17,934 at synthesis (correlator 16,016); 35,482 on the routed top (run t7; run t6 35,320) | runs/top_t7.rst |
 | SRAMs | 80 | 64 (8 a lane at three sections) | runs/lane_synthesis.rst |
@@ -193,6 +195,9 @@ Closed in this revision:
 - The fix of review finding R4 in the plan, the model, the RTL and the
   vectors, and bench checks that catch the stream clock gate's reset term and
   the delay hold register, two former mutant survivors.
+- A bench check of the correlator feed hold: the `correlator_change` pause
+  writes Dc from 800 to 900 UI with history written, and the bench fails on
+  a hold counter whose reset condition is inverted (runs/mutants.rst).
 - Flat timing of the whole design from the final netlists and parasitics of
   runs t7 and r11: every check passes at SS and FF in both modes, with no
   unconstrained endpoint. The script fails on a negative setup or hold slack,
@@ -232,6 +237,13 @@ Open, each with its row in signoff/pending where the sign-off command judges it:
   correlator stream's anchor flag and the final decay sign while adaptation
   is off in the lane, and a decay term bit, a gain step mask bit and the
   clock gate's test enable at the top (runs/mutants.rst).
+- The feed hold of a single lane other than lane 6 shows in no bench
+  output, since only lane 6 is read after a change of Dc. This includes the
+  lane level, whose mutants are drawn in lane 0 (doc/verification.rst, "Not
+  covered").
+- The gate-level simulations of runs t7 and r11 ran the `correlator_change`
+  vectors from before the Dc write at the pause. The new vectors have run
+  on the RTL only.
 - The streams rely on the SRAM holding its output across idle cycles (plan,
   "Lane pipeline").
 - CI takes 30 to 80 minutes on a clean checkout against an aim of 20
